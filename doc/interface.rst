@@ -249,10 +249,22 @@ Address bits 1 and 0 are ignored. Unmapped addresses read 0 and ignore writes, a
      - read
      - 0
      - bit 0: commit busy; bits 12 to 8: slot number at which the last commit applied; bit 16: a commit has applied since the core's reset ended
+   * - 0x0024
+     - ``WEIGHT_LATENCY``
+     - read
+     - 0
+     - bits 19 to 0: weight latency of the last slot whose weights are complete, in ``core_clk`` cycles, saturating at 0xFFFFF
+   * - 0x0028
+     - ``WEIGHT_SPAN``
+     - read
+     - 0
+     - bits 19 to 0: cycles from the first to the last PRB completed by partition 0's weight engine in that slot; bits 27 to 20: number of PRBs it completed
 
-``N_PRB``, ``LAYERS``, ``N_ID``, ``DMRS``, ``BETA`` and ``SLOT_START`` are settings. Writes to them change only what the registers read. A write of ``COMMIT`` with bit 0 set takes a copy of all settings as they stand after that write's edge and sends it to the core. The core applies the copy from the first slot whose first beat is accepted after the copy has arrived, and every beat of that slot, to the end of its last data symbol at the egress, is processed with it. A slot already started keeps the settings it began with. If bit 1 was set, that slot's n_s is the copy's ``SLOT_START``.
+``N_PRB``, ``LAYERS``, ``N_ID``, ``DMRS``, ``BETA`` and ``SLOT_START`` are settings. Writes to them change only what the registers read. A write of ``COMMIT`` with bit 0 set takes a copy of all settings as they stand after that write's edge and sends it to the core, where it arrives within 16 ``cfg_clk`` cycles of the edge that raises ``cfg_ack``. The core applies the copy from the first slot whose first beat is accepted after the copy has arrived, and every beat of that slot, to the end of its last data symbol at the egress, is processed with it. A slot already started keeps the settings it began with. If bit 1 was set, that slot's n_s is the copy's ``SLOT_START``.
 
 ``STATUS`` bit 0 is set by a commit write and cleared when the core reports that the last commit has applied. Bits 12 to 8 and bit 16 are the core's report, which reaches the register port within about 10 ``cfg_clk`` cycles of the slot start.
+
+The weight latency of a slot counts from the cycle in which the last beat of its DMRS symbol would have been accepted without stalls (the cycle of the first accepted DMRS beat plus 12 N_PRB - 1) to the cycle in which the last weight of any PRB of that slot is written. ``WEIGHT_LATENCY`` and ``WEIGHT_SPAN`` are updated when all N_PRB PRBs of a slot have their weights, and reach the register port within about 10 ``cfg_clk`` cycles.
 
 Requests that meet on one resource have these outcomes.
 

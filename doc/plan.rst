@@ -180,6 +180,10 @@ Every partition input is registered inside the partition within one cell of its 
      - in
      - 1
      - one cycle high for each PRB slot that the egress has read out of the partition's reorder bank
+   * - ``wt_done``
+     - out
+     - 1
+     - one cycle high for each PRB whose weights and side word are written
 
 Settings travel with the data: the layer count and ``BETA`` ride on every beat, and every later stage takes them from the PRB it is working on, so the tail of a slot is never processed with its successor's settings.
 

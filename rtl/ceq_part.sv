@@ -32,7 +32,10 @@ module ceq_part
   output logic         ret_first_prb,
   output logic         ret_last_prb,
   output logic         ret_first_sym,
-  input  logic         ret_credit
+  input  logic         ret_credit,
+
+  // weight completion, one pulse per PRB
+  output logic         wt_done
 );
 
   // scan chains are stitched by the flow

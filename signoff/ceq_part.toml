@@ -1,0 +1,44 @@
+include = "signoff/ceq_part.limits.toml"
+design = "designs/ceq_part.json"
+
+[files]
+synth = "build/ceq_part/results/asap7/ceq_part/base/1_2_yosys.v"
+odb = "build/ceq_part/results/asap7/ceq_part/base/6_final.odb"
+gds = "build/ceq_part/results/asap7/ceq_part/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/ceq_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ceq_part/shift.sdc"]
+
+# partition ports: 0.60 ns of the cycle belongs to the top, 0.65 ns to the partition
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"

@@ -1,0 +1,39 @@
+include = "signoff/ceq_top.limits.toml"
+design = "designs/ceq_top.json"
+
+[files]
+synth = "build/ceq_top/results/asap7/ceq_top/base/1_2_yosys.v"
+odb = "build/ceq_top/results/asap7/ceq_top/base/6_final.odb"
+gds = "build/ceq_top/results/asap7/ceq_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/ceq_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ceq_top/shift.sdc"]
+
+[[macro]]
+name = "ceq_part"
+lef = "build/ceq_part/views/ceq_part.lef"
+gds = "build/ceq_part/results/asap7/ceq_part/base/6_final.gds"
+lib = { slow = "build/ceq_part/views/ceq_part_slow.lib", fast = "build/ceq_part/views/ceq_part_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"
