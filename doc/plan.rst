@@ -254,7 +254,7 @@ Every macro sits behind a wrapper module (``ceq_cov_ram``, ``ceq_wt_ram``, ``ceq
 Covariance RAM map
 ~~~~~~~~~~~~~~~~~~
 
-Bank b (0 or 1) occupies words 64b to 64b + 63. A PRB's bank holds the 36 entries of the upper triangle of R, row by row (entry (i, j) with i <= j at word 64b + e, e counting (0,0), (0,1) ... (0,7), (1,1) ... (7,7)), each with I in bits 63 to 32 and Q in bits 31 to 0 (Q of a diagonal entry is 0), and then the channel estimate H16 in words 64b + 36 to 64b + 51: word 36 + 4p + (l >> 1) holds beam port p and layers l and l + 1, layer l + 1 in bits 63 to 32 and layer l in bits 31 to 0, each with I in the upper 16 bits.
+Bank b (0 or 1) occupies words 64b to 64b + 63. A PRB's bank holds the 36 entries of the upper triangle of R, row by row (entry (i, j) with i <= j at word 64b + e, e counting (0,0), (0,1) ... (0,7), (1,1) ... (7,7)), each with I in bits 63 to 32 and Q in bits 31 to 0 (Q of a diagonal entry is 0), and then the channel estimate H16 in words 64b + 36 to 64b + 51: word 36 + 2p + (l >> 1) holds beam port p and layers l and l + 1 (l even), layer l + 1 in bits 63 to 32 and layer l in bits 31 to 0, each with I in the upper 16 bits.
 
 Weight RAM map
 ~~~~~~~~~~~~~~

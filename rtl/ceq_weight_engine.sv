@@ -1,0 +1,882 @@
+module ceq_weight_engine
+  import ceq_engine_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // covariance bank handshake
+  input  logic         bank_ready,
+  input  logic         bank_index,
+  input  logic [6:0]   bank_prb,
+  input  logic [1:0]   bank_layers,
+  input  logic [15:0]  bank_beta,
+  input  logic         bank_tag,
+  output logic         bank_release,
+
+  // covariance RAM read port
+  output logic         cov_read,
+  output logic [6:0]   cov_raddr,
+  input  logic [63:0]  cov_rdata,
+
+  // weight RAM writes
+  output logic         wt_write,
+  output logic [3:0]   wt_mask,
+  output logic [7:0]   wt_addr,
+  output logic [255:0] wt_wdata,
+
+  // ordering with the lanes
+  output logic         eng_tag,
+  output logic [6:0]   eng_done,
+  output logic         wt_done,
+  input  logic         lanes_busy,
+  input  logic         lanes_tag
+);
+
+  localparam int LOAD = 4;
+  localparam int LOAD_FLOOR = 10;
+  localparam logic [14:0] GAIN = 15'd20066;
+
+  // PRB control
+  logic       busy;
+  logic       start;
+  logic       finish;
+  logic       prb_bank;
+  logic [6:0] prb;
+  logic [1:0] layers_m1;
+  logic [2:0] layers;
+  logic [1:0] words;
+  logic [15:0] beta;
+  logic       prb_tag;
+  logic       first_cycle;
+
+  assign start = rst_n && bank_ready && (!busy || finish);
+  assign layers = 3'(layers_m1) + 3'd1;
+  assign words = layers_m1[1] ? 2'd2 : 2'd1;
+
+  // the bank and PRB reset, so no RAM address is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prb_bank <= 1'b0;
+      prb <= 7'd0;
+    end else if (start) begin
+      prb_bank <= bank_index;
+      prb <= bank_prb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      layers_m1 <= bank_layers;
+      beta <= bank_beta;
+      prb_tag <= bank_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      first_cycle <= 1'b0;
+    end else begin
+      busy <= start || (busy && !finish);
+      first_cycle <= start;
+    end
+  end
+
+  // channel gain GK = rnd(BETA x 20066, 15)
+  logic [16:0] gain;
+
+  always_ff @(posedge clk) begin
+    if (first_cycle) begin
+      gain <= 17'((32'(beta) * 32'(GAIN) + 32'd16384) >> 15);
+    end
+  end
+
+  // covariance reads through a three-word buffer
+  logic [5:0]  read_number;
+  logic [3:0]  read_port;
+  logic [1:0]  read_word;
+  logic [2:0]  read_column;
+  logic [2:0]  read_row;
+  logic        reads_done;
+  logic        front_reads;
+  logic [5:0]  read_offset;
+  logic [1:0]  read_users;
+  logic [1:0]  read_entry;
+  logic [1:0]  pending [3];
+  logic [63:0] buffer [3];
+  logic [5:0]  word_number [3];
+  logic        read_go;
+
+  assign front_reads = read_port <= 4'd7;
+  assign read_entry = 2'(read_number % 6'd3);
+  assign read_go = busy && !reads_done && pending[read_entry] == 2'b00;
+
+  always_comb begin
+    if (front_reads && read_word == 2'd0) begin
+      read_offset = 6'd8 * 6'(read_port) - ((6'(read_port) * (6'(read_port) - 6'd1)) >> 1);
+      read_users = 2'b00;
+    end else if (front_reads) begin
+      read_offset = 6'd36 + 6'd2 * 6'(read_port) + 6'(read_word - 2'd1);
+      read_users = {3'(2 * read_word - 2'd1) < layers, 1'b1};
+    end else begin
+      read_offset = 6'd8 * 6'(read_column) - ((6'(read_column) * (6'(read_column) - 6'd1)) >> 1) + 6'(read_row - read_column);
+      read_users = (read_number - 6'd8 * (6'd1 + 6'(words))) % 2 == 0 ? 2'b01 : 2'b10;
+    end
+  end
+
+  assign cov_read = read_go;
+  assign cov_raddr = {prb_bank, read_offset};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      read_number <= 6'd0;
+      read_port <= 4'd0;
+      read_word <= 2'd0;
+      read_column <= 3'd0;
+      read_row <= 3'd1;
+      reads_done <= 1'b0;
+    end else if (read_go) begin
+      read_number <= read_number + 6'd1;
+      if (front_reads && read_word != 2'(words)) begin
+        read_word <= read_word + 2'd1;
+      end else if (front_reads) begin
+        read_word <= 2'd0;
+        read_port <= read_port + 4'd1;
+      end else if (read_row != 3'd7) begin
+        read_row <= read_row + 3'd1;
+      end else if (read_column != 3'd6) begin
+        read_column <= read_column + 3'd1;
+        read_row <= read_column + 3'd2;
+      end else begin
+        reads_done <= 1'b1;
+      end
+    end
+  end
+
+  // arriving words
+  logic       arrive;
+  logic       arrive_diagonal;
+  logic [2:0] arrive_port;
+  logic [1:0] arrive_entry;
+  logic [5:0] arrive_number;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive <= 1'b0;
+    end else begin
+      arrive <= read_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_diagonal <= front_reads && read_word == 2'd0;
+    arrive_port <= read_port[2:0];
+    arrive_entry <= read_entry;
+    arrive_number <= read_number;
+  end
+
+  // units and their operations
+  op_t [1:0]          op;
+  logic [1:0]         issue;
+  op_t [1:0]          op_3;
+  op_t [1:0]          op_4;
+  logic [1:0]         valid_4;
+  logic signed [47:0] bias_re [2];
+  logic signed [47:0] bias_im [2];
+  logic signed [6:0]  result_shift [2];
+  logic signed [47:0] raw_re [2];
+  logic signed [23:0] result_re [2];
+  logic signed [23:0] result_im [2];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      if (start) begin
+        pending[e] <= 2'b00;
+      end else begin
+        if (read_go && read_entry == 2'(e)) begin
+          pending[e] <= read_users;
+        end
+        for (int u = 0; u < 2; u++) begin
+          if (issue[u] && op[u].take && op[u].word_entry == 2'(e)) begin
+            pending[e][u] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      if (start) begin
+        word_number[e] <= 6'h3F;
+      end else if (arrive && !arrive_diagonal && arrive_entry == 2'(e)) begin
+        word_number[e] <= arrive_number;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive && !arrive_diagonal) begin
+      buffer[arrive_entry] <= cov_rdata;
+    end
+  end
+
+  logic released;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      bank_release <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      bank_release <= busy && reads_done && pending[0] == 2'b00 && pending[1] == 2'b00 && pending[2] == 2'b00 && !released;
+      released <= released || (busy && reads_done && pending[0] == 2'b00 && pending[1] == 2'b00 && pending[2] == 2'b00);
+    end
+  end
+
+  // diagonal of A, loading and normalization
+  logic signed [39:0] diagonal [8];
+  logic [7:0]         r_diagonal_valid;
+  logic [7:0]         a_diagonal_valid;
+  logic [39:0]        trace;
+  logic [39:0]        largest_diagonal;
+  logic [39:0]        loading;
+  logic               loading_go;
+  logic               shift_valid;
+  logic               shift_go;
+  logic signed [6:0]  shift;
+  logic signed [4:0]  half_shift;
+  logic [3:0]         normalize_count;
+  logic               normalizing;
+  logic [5:0]         loaded_size;
+  logic [39:0]        loaded;
+
+  assign loading_go = issue[0] && op[0].kind == OP_LOADING;
+  assign loaded = largest_diagonal + loading;
+
+  always_comb begin
+    loaded_size = 6'd0;
+    for (int n = 0; n < 40; n++) begin
+      if (loaded[n]) begin
+        loaded_size = 6'(n + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      trace <= '0;
+      largest_diagonal <= '0;
+    end else begin
+      if (arrive && arrive_diagonal) begin
+        trace <= trace + (40'($signed(cov_rdata[63:32])) << 6);
+      end
+      for (int u = 0; u < 2; u++) begin
+        if (valid_4[u] && op_4[u].kind == OP_DIAGONAL && op_4[u].last && raw_re[u][39:0] > largest_diagonal) begin
+          largest_diagonal <= raw_re[u][39:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loading_go) begin
+      loading <= ((trace >> LOAD) > (largest_diagonal >> LOAD_FLOOR)) ? trace >> LOAD : largest_diagonal >> LOAD_FLOOR;
+    end
+    if (shift_go) begin
+      shift <= 7'(loaded_size) - 7'sd16 + 7'(loaded_size[0]);
+      half_shift <= 5'((7'(loaded_size) - 7'sd16 + 7'(loaded_size[0])) >>> 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      shift_go <= 1'b0;
+      shift_valid <= 1'b0;
+      normalizing <= 1'b0;
+      normalize_count <= 4'd0;
+    end else begin
+      shift_go <= loading_go;
+      if (shift_go) begin
+        shift_valid <= 1'b1;
+        normalizing <= 1'b1;
+      end
+      if (normalizing) begin
+        normalize_count <= normalize_count + 4'd1;
+        normalizing <= normalize_count != 4'd7;
+      end
+    end
+  end
+
+  // an entry holds R_st(i, i) << 6, then A(i, i), then the loaded and normalized A_n(i, i)
+  logic signed [64:0] normalized_wide;
+  logic signed [39:0] normalized;
+  logic [7:0]         diagonal_write;
+  logic signed [39:0] diagonal_data [8];
+
+  assign normalized_wide = ((65'($signed({diagonal[normalize_count[2:0]] + $signed(loading), 17'b0})) >>> 6'(shift + 7'sd16)) + 65'sd1) >>> 1;
+  assign normalized = 40'(normalized_wide);
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      diagonal_write[i] = 1'b0;
+      diagonal_data[i] = normalized;
+      if (normalizing && normalize_count[2:0] == 3'(i)) begin
+        diagonal_write[i] = 1'b1;
+      end
+      if (arrive && arrive_diagonal && arrive_port == 3'(i)) begin
+        diagonal_write[i] = 1'b1;
+        diagonal_data[i] = 40'($signed(cov_rdata[63:32])) <<< 6;
+      end
+      for (int u = 0; u < 2; u++) begin
+        if (valid_4[u] && op_4[u].kind == OP_DIAGONAL && op_4[u].last && op_4[u].row == 4'(i)) begin
+          diagonal_write[i] = 1'b1;
+          diagonal_data[i] = raw_re[u][39:0];
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_diagonal
+    logic diagonal_clock;
+
+    ceq_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (diagonal_write[i]),
+      .scan_en (scan_en),
+      .gclk    (diagonal_clock)
+    );
+
+    logic signed [39:0] value;
+
+    always_ff @(posedge diagonal_clock) begin
+      value <= diagonal_data[i];
+    end
+
+    assign diagonal[i] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      r_diagonal_valid <= '0;
+      a_diagonal_valid <= '0;
+    end else begin
+      if (arrive && arrive_diagonal) begin
+        r_diagonal_valid[arrive_port] <= 1'b1;
+      end
+      for (int u = 0; u < 2; u++) begin
+        if (valid_4[u] && op_4[u].kind == OP_DIAGONAL && op_4[u].last) begin
+          a_diagonal_valid[op_4[u].row[2:0]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // working store, written in place by at most one unit per entry and cycle
+  logic signed [23:0] z_re [32];
+  logic signed [23:0] z_im [32];
+  z_state_t           z_state [32];
+  logic signed [17:0] l_re [28];
+  logic signed [17:0] l_im [28];
+  l_state_t           l_state [28];
+
+  logic               z_hit [2];
+  logic [4:0]         z_target [2];
+  z_state_t           z_next [2];
+  logic               l_hit [2];
+  logic [4:0]         l_target [2];
+  l_state_t           l_next [2];
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      z_hit[u] = 1'b0;
+      z_target[u] = channel_index(op_4[u].row, op_4[u].layer);
+      z_next[u] = Z_EMPTY;
+      l_hit[u] = 1'b0;
+      l_target[u] = lower_index(op_4[u].row, op_4[u].col);
+      l_next[u] = L_EMPTY;
+      if (valid_4[u] && op_4[u].last) begin
+        case (op_4[u].kind)
+          OP_G_SCALE: begin
+            z_hit[u] = 1'b1;
+            z_next[u] = Z_G;
+          end
+          OP_FORWARD_SUM: begin
+            z_hit[u] = 1'b1;
+            z_target[u] = channel_index(op_4[u].col, op_4[u].layer);
+            z_next[u] = Z_M;
+          end
+          OP_Z_SCALE: begin
+            z_hit[u] = 1'b1;
+            z_target[u] = channel_index(op_4[u].col, op_4[u].layer);
+            z_next[u] = Z_Z;
+          end
+          OP_BACK_SUM: begin
+            z_hit[u] = 1'b1;
+            z_next[u] = Z_P;
+          end
+          OP_V_SCALE: begin
+            z_hit[u] = 1'b1;
+            z_next[u] = Z_V;
+          end
+          OP_W_SCALE: begin
+            z_hit[u] = 1'b1;
+            z_next[u] = Z_W;
+          end
+          OP_GRAM: begin
+            l_hit[u] = 1'b1;
+            l_next[u] = L_A;
+          end
+          OP_LOWER_SUM: begin
+            l_hit[u] = 1'b1;
+            l_next[u] = L_N;
+          end
+          OP_L_SCALE: begin
+            l_hit[u] = 1'b1;
+            l_next[u] = L_L;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  for (genvar n = 0; n < 32; n++) begin : g_channel
+    logic write;
+    logic from_y;
+    logic entry_clock;
+
+    assign from_y = z_hit[1] && z_target[1] == 5'(n);
+    assign write = from_y || (z_hit[0] && z_target[0] == 5'(n));
+
+    ceq_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (write),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    logic signed [23:0] value_re;
+    logic signed [23:0] value_im;
+
+    always_ff @(posedge entry_clock) begin
+      value_re <= from_y ? result_re[1] : result_re[0];
+      value_im <= from_y ? result_im[1] : result_im[0];
+    end
+
+    assign z_re[n] = value_re;
+    assign z_im[n] = value_im;
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        z_state[n] <= Z_EMPTY;
+      end else if (write && from_y) begin
+        z_state[n] <= z_next[1];
+      end else if (write) begin
+        z_state[n] <= z_next[0];
+      end
+    end
+  end
+
+  for (genvar n = 0; n < 28; n++) begin : g_lower
+    logic write;
+    logic from_y;
+    logic entry_clock;
+
+    assign from_y = l_hit[1] && l_target[1] == 5'(n);
+    assign write = from_y || (l_hit[0] && l_target[0] == 5'(n));
+
+    ceq_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (write),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    logic signed [17:0] value_re;
+    logic signed [17:0] value_im;
+
+    always_ff @(posedge entry_clock) begin
+      value_re <= 18'(from_y ? result_re[1] : result_re[0]);
+      value_im <= 18'(from_y ? result_im[1] : result_im[0]);
+    end
+
+    assign l_re[n] = value_re;
+    assign l_im[n] = value_im;
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        l_state[n] <= L_EMPTY;
+      end else if (write && from_y) begin
+        l_state[n] <= l_next[1];
+      end else if (write) begin
+        l_state[n] <= l_next[0];
+      end
+    end
+  end
+
+  // pivots
+  // q_j counts as ready once the closing product of D_j has issued, because its normalization
+  // ends before any other sum of the column closes
+  logic [7:0]  pivot_shift_valid;
+  logic [7:0]  pivot_valid;
+  logic [3:0]  pivot_shift [8];
+  logic [15:0] pivot [8];
+  logic        rsqrt_start;
+  logic [3:0]  rsqrt_tag;
+  logic signed [47:0] rsqrt_value;
+  logic        root_shift_valid;
+  logic [3:0]  root_shift_tag;
+  logic [3:0]  root_shift;
+  logic        root_valid;
+  logic [3:0]  root_tag;
+  logic [15:0] root;
+  logic        gain_root_start;
+  logic [1:0]  gain_root_layer;
+  logic [31:0] gain_root_value;
+
+  always_comb begin
+    rsqrt_start = gain_root_start;
+    rsqrt_tag = {2'b10, gain_root_layer};
+    rsqrt_value = 48'(gain_root_value);
+    for (int u = 0; u < 2; u++) begin
+      if (valid_4[u] && op_4[u].kind == OP_PIVOT && op_4[u].last) begin
+        rsqrt_start = 1'b1;
+        rsqrt_tag = op_4[u].row;
+        rsqrt_value = raw_re[u];
+      end
+    end
+  end
+
+  ceq_engine_rsqrt u_rsqrt (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (rsqrt_start),
+    .start_tag   (rsqrt_tag),
+    .value       (rsqrt_value),
+    .shift_valid (root_shift_valid),
+    .shift_tag   (root_shift_tag),
+    .shift       (root_shift),
+    .root_valid  (root_valid),
+    .root_tag    (root_tag),
+    .root        (root)
+  );
+
+  always_ff @(posedge clk) begin
+    if (root_shift_valid && !root_shift_tag[3]) begin
+      pivot_shift[root_shift_tag[2:0]] <= root_shift;
+    end
+    if (root_valid && !root_tag[3]) begin
+      pivot[root_tag[2:0]] <= root;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pivot_shift_valid <= '0;
+      pivot_valid <= '0;
+    end else begin
+      for (int u = 0; u < 2; u++) begin
+        if (issue[u] && op[u].kind == OP_PIVOT && op[u].last) begin
+          pivot_shift_valid[op[u].row[2:0]] <= 1'b1;
+        end
+      end
+      if (root_valid && !root_tag[3]) begin
+        pivot_valid[root_tag[2:0]] <= 1'b1;
+      end
+    end
+  end
+
+  // gains and largest components of V
+  logic [31:0] mu [4];
+  logic [3:0]  mu_valid;
+  logic [23:0] largest [4];
+  logic [3:0]  last_row_valid;
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 2; u++) begin
+      if (valid_4[u] && op_4[u].kind == OP_GAIN_SUM && op_4[u].last) begin
+        if (raw_re[u] < 48'sd65536) begin
+          mu[op_4[u].layer] <= 32'd65536;
+        end else if (raw_re[u] > 48'sd4294967295) begin
+          mu[op_4[u].layer] <= 32'hFFFF_FFFF;
+        end else begin
+          mu[op_4[u].layer] <= raw_re[u][31:0];
+        end
+      end
+    end
+  end
+
+  function automatic logic [23:0] magnitude(input logic signed [23:0] value);
+    return value[23] ? 24'(-value) : 24'(value);
+  endfunction
+
+  logic [23:0] component [2];
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      component[u] = (magnitude(result_re[u]) > magnitude(result_im[u])) ? magnitude(result_re[u]) : magnitude(result_im[u]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      mu_valid <= '0;
+      for (int l = 0; l < 4; l++) begin
+        largest[l] <= '0;
+      end
+    end else begin
+      for (int u = 0; u < 2; u++) begin
+        if (valid_4[u] && op_4[u].kind == OP_GAIN_SUM && op_4[u].last) begin
+          mu_valid[op_4[u].layer] <= 1'b1;
+        end
+        if (valid_4[u] && op_4[u].kind == OP_V_SCALE && component[u] > largest[op_4[u].layer]) begin
+          largest[op_4[u].layer] <= component[u];
+        end
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_last_row
+    assign last_row_valid[l] = z_state[l] >= Z_V;
+  end
+
+  // per-layer factors, exponents and noise codes
+  logic [16:0]       factor [4];
+  logic signed [6:0] weight_shift [4];
+  logic [3:0]        exponent [4];
+  logic [3:0]        exponent_valid;
+  logic [7:0]        noise [4];
+  logic [3:0]        noise_valid;
+
+  ceq_engine_factor u_factor (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start            (start),
+    .layers_m1        (layers_m1),
+    .half_shift       (half_shift),
+    .mu               (mu),
+    .mu_valid         (mu_valid),
+    .largest          (largest),
+    .last_row_valid   (last_row_valid),
+    .root_start       (gain_root_start),
+    .root_layer       (gain_root_layer),
+    .root_value       (gain_root_value),
+    .root_shift_valid (root_shift_valid),
+    .root_shift_tag   (root_shift_tag),
+    .root_shift       (root_shift),
+    .root_valid       (root_valid),
+    .root_tag         (root_tag),
+    .root             (root),
+    .factor           (factor),
+    .weight_shift     (weight_shift),
+    .exponent         (exponent),
+    .exponent_valid   (exponent_valid),
+    .noise            (noise),
+    .noise_valid      (noise_valid)
+  );
+
+  // operand fetch at issue, bias at the accumulate stage, shift at the result stage
+  for (genvar u = 0; u < 2; u++) begin : g_unit
+    logic signed [23:0] a_re;
+    logic signed [23:0] a_im;
+    logic signed [17:0] b_re;
+    logic signed [17:0] b_im;
+    logic [63:0]        word;
+    logic [31:0]        half;
+    op_t                issued;
+    op_t                at_3;
+    op_t                at_4;
+
+    assign issued = op[u];
+    assign at_3 = op_3[u];
+    assign at_4 = op_4[u];
+
+    ceq_engine_issue #(
+      .UNIT (u)
+    ) u_issue (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .start             (start),
+      .layers_m1         (start ? bank_layers : layers_m1),
+      .z_state           (z_state),
+      .l_state           (l_state),
+      .r_diagonal_valid  (r_diagonal_valid),
+      .a_diagonal_valid  (a_diagonal_valid),
+      .shift_valid       (shift_valid),
+      .pivot_shift_valid (pivot_shift_valid),
+      .pivot_valid       (pivot_valid),
+      .exponent_valid    (exponent_valid),
+      .word_number       (word_number),
+      .issue             (issue[u]),
+      .op                (op[u])
+    );
+
+    assign word = buffer[issued.word_entry];
+    assign half = issued.word_half ? word[63:32] : word[31:0];
+
+    always_comb begin
+      if (issued.a_from_word) begin
+        a_re = 24'($signed(half[31:16]));
+        a_im = 24'($signed(half[15:0]));
+      end else if (issued.a_from_z) begin
+        a_re = z_re[issued.a_index];
+        a_im = z_im[issued.a_index];
+      end else begin
+        a_re = 24'(l_re[issued.a_index]);
+        a_im = 24'(l_im[issued.a_index]);
+      end
+    end
+
+    always_comb begin
+      b_im = '0;
+      if (issued.b_scalar) begin
+        case (issued.kind)
+          OP_G_SCALE: b_re = 18'(gain);
+          OP_L_SCALE,
+          OP_Z_SCALE: b_re = 18'(pivot[issued.col[2:0]]);
+          OP_V_SCALE: b_re = 18'(pivot[issued.row[2:0]]);
+          default: b_re = 18'(factor[issued.layer]);
+        endcase
+      end else if (issued.b_from_z) begin
+        b_re = 18'(z_re[issued.b_index]);
+        b_im = 18'(z_im[issued.b_index]);
+      end else begin
+        b_re = l_re[issued.b_index];
+        b_im = l_im[issued.b_index];
+      end
+    end
+
+    ceq_engine_unit u_unit (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .issue     (issue[u]),
+      .op        (op[u]),
+      .a_re      (a_re),
+      .a_im      (a_im),
+      .b_re      (b_re),
+      .b_im      (b_im),
+      .word      (word),
+      .op_3      (op_3[u]),
+      .bias_re   (bias_re[u]),
+      .bias_im   (bias_im[u]),
+      .op_4      (op_4[u]),
+      .valid_4   (valid_4[u]),
+      .shift     (result_shift[u]),
+      .raw_re    (raw_re[u]),
+      .result_re (result_re[u]),
+      .result_im (result_im[u])
+    );
+
+    // starting value of a sum
+    logic [4:0] bias_lower;
+    logic [4:0] bias_channel;
+    logic [5:0] forward_shift;
+
+    assign bias_lower = lower_index(at_3.row, at_3.col);
+    assign bias_channel = (at_3.kind == OP_FORWARD_SUM) ? channel_index(at_3.col, at_3.layer) : channel_index(at_3.row, at_3.layer);
+    assign forward_shift = 6'(7'sd24 - 7'(half_shift));
+
+    always_comb begin
+      bias_re[u] = '0;
+      bias_im[u] = '0;
+      case (at_3.kind)
+        OP_DIAGONAL: bias_re[u] = 48'(diagonal[at_3.row[2:0]]);
+        OP_PIVOT: bias_re[u] = 48'(diagonal[at_3.row[2:0]]) <<< 16;
+        OP_LOWER_SUM: begin
+          bias_re[u] = 48'(l_re[bias_lower]) <<< 16;
+          bias_im[u] = 48'(l_im[bias_lower]) <<< 16;
+        end
+        OP_FORWARD_SUM: begin
+          bias_re[u] = 48'(z_re[bias_channel]) <<< forward_shift;
+          bias_im[u] = 48'(z_im[bias_channel]) <<< forward_shift;
+        end
+        OP_BACK_SUM: begin
+          bias_re[u] = 48'(z_re[bias_channel]) <<< 16;
+          bias_im[u] = 48'(z_im[bias_channel]) <<< 16;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    always_comb begin
+      case (at_4.kind)
+        OP_G_SCALE: result_shift[u] = 7'sd13;
+        OP_GRAM: result_shift[u] = shift;
+        OP_LOWER_SUM,
+        OP_FORWARD_SUM: result_shift[u] = 7'sd16 - 7'(pivot_shift[at_4.col[2:0]]);
+        OP_BACK_SUM: result_shift[u] = 7'sd16 - 7'(pivot_shift[at_4.row[2:0]]);
+        OP_W_SCALE: result_shift[u] = weight_shift[at_4.layer];
+        default: result_shift[u] = 7'sd15;
+      endcase
+    end
+  end
+
+  // weight words of each layer, then the side word
+  logic [191:0] vector [4];
+  logic [63:0]  side;
+  logic         complete;
+  logic         lanes_clear;
+  logic [1:0]   write_count;
+  logic         write_go;
+
+  always_comb begin
+    complete = 1'b1;
+    side = '0;
+    for (int l = 0; l < 4; l++) begin
+      vector[l] = '0;
+      for (int p = 0; p < 8; p++) begin
+        if (3'(l) < layers) begin
+          vector[l][24 * p +: 24] = {z_re[4 * p + l][11:0], z_im[4 * p + l][11:0]};
+          complete = complete && z_state[4 * p + l] == Z_W;
+        end
+      end
+      if (3'(l) < layers) begin
+        side[16 * l +: 16] = {4'd0, exponent[l], noise[l]};
+        complete = complete && noise_valid[l];
+      end
+    end
+  end
+
+  assign lanes_clear = !(lanes_busy && lanes_tag != prb_tag);
+  assign write_go = busy && complete && (write_count != 2'd0 || lanes_clear);
+  assign finish = write_go && write_count == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      write_count <= 2'd0;
+    end else if (write_go) begin
+      write_count <= write_count + 2'd1;
+    end
+  end
+
+  assign wt_write = write_go;
+  assign wt_mask = (write_count == 2'd3) ? 4'(1 << prb[1:0]) : 4'hF;
+  assign wt_addr = (write_count == 2'd3) ? 8'd207 + 8'(prb[6:2]) : 8'(3 * prb) + 8'(write_count);
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      wt_wdata[64 * l +: 64] = (write_count == 2'd3) ? side : vector[l][64 * write_count +: 64];
+    end
+  end
+
+  // completion
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eng_tag <= 1'b0;
+      eng_done <= 7'd0;
+      wt_done <= 1'b0;
+    end else begin
+      wt_done <= finish;
+      if (finish && prb_tag != eng_tag) begin
+        eng_tag <= prb_tag;
+        eng_done <= 7'd1;
+      end else if (finish) begin
+        eng_done <= eng_done + 7'd1;
+      end
+    end
+  end
+
+endmodule
