@@ -57,7 +57,7 @@ GK = rnd(BETA x 20066, 15), and G(p, l) = sat_18(rnd(H16(p, l) GK, 13)) for laye
 Diagonal loading and normalization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The covariance comes from 4 degrees of freedom, so R has rank 4 at most and A must be loaded.
+The covariance comes from 4 degrees of freedom, so R has rank 4 at most and A must be loaded. The loading follows the smallest noise term on the diagonal, which tracks the noise floor of the quietest port. The trace would follow an interferer's power instead and load away the very direction that the equalizer has to suppress.
 
 .. list-table::
    :header-rows: 1
@@ -66,10 +66,10 @@ The covariance comes from 4 degrees of freedom, so R has rank 4 at most and A mu
      - definition
    * - diagonal
      - A(i, i) = (R_st(i, i) << 6) + sum over l of \|G(i, l)\|^2, exact (40 bits)
-   * - trace
-     - T = sum over i of R_st(i, i) << 6
+   * - smallest noise term
+     - R_min = min over i of R_st(i, i)
    * - loading
-     - lambda = max(T >> LOAD, max_i A(i, i) >> 10), with LOAD = 4, added to every A(i, i)
+     - lambda = max((LOAD x R_min) << 6, max_i A(i, i) >> 10), with LOAD = 2, added to every A(i, i)
    * - shift
      - b = bitlen(max_i A(i, i)) after loading, s = b - 16 + ((b - 16) mod 2), t = s / 2 (s is even and can be negative)
    * - normalized A
@@ -145,7 +145,7 @@ The seed is exact at the geometric middle of its interval, so one Newton step le
 Quality
 ~~~~~~~
 
-The function was compared with floating-point MMSE-IRC that uses the same estimates and the same loading, over 150 random channels for each of 1, 2 and 4 layers, 0, 10, 20 and 30 dB SNR, and with and without an interferer 10 dB above the noise. The mean post-equalizer SINR agrees within 0.01 dB, and no single channel loses more than 0.2 dB. The reported noise variance lies 2 to 3 percent below the floating-point value, as the rounding-down code requires. The floor of the loading at 2^-10 of the largest diagonal entry matters only at high SNR. At 4 layers and 30 dB it gives about 0.7 dB more SINR than a floor at 2^-12, because it also absorbs the spread of the 4-sample covariance.
+The function was compared with floating-point MMSE-IRC that uses the same estimates and the same loading, over 150 random channels for each of 1, 2 and 4 layers, 0, 10, 20 and 30 dB SNR, and with and without an interferer 10 dB above the noise. The mean post-equalizer SINR agrees within 0.01 dB, and no single channel loses more than 0.2 dB. The reported noise variance lies 2 to 3 percent below the floating-point value, as the rounding-down code requires. The floor of the loading at 2^-10 of the largest diagonal entry matters only at high SNR. At 4 layers and 30 dB without an interferer it gives about 0.4 dB more SINR than a floor at 2^-12, because it also absorbs the spread of the 4-sample covariance.
 
 Schedule
 --------

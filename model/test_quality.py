@@ -7,7 +7,9 @@ import weight_engine as engine
 from ceq_model import Settings, decode_nv
 from channel import quantize, slot_signal
 
-SINR_MARGIN_DB = 2.0
+# a covariance estimated per PRB from 4 degrees of freedom in 8 dimensions loses up
+# to about 2.3 dB against the ideal receiver, which knows the true covariance
+SINR_MARGIN_DB = 2.5
 GAIN_MARGIN_DB = 0.5
 NV_MARGIN_DB = 2.0
 

@@ -2,7 +2,7 @@ import math
 
 PORTS = 8
 LAYERS = 4
-LOAD = 4
+LOAD = 2
 LOAD_FLOOR = 10
 GAIN = 20066
 SQRT3 = 113512
@@ -95,12 +95,11 @@ def weight_engine(r_st, h16, beta, layers, load=LOAD):
 
     # diagonal and loading
     diag = []
-    trace = 0
     for i in rows:
         r = get(r_st, i, i)[0] << 6
-        trace += r
         diag.append(r + sum(g[i][l][0] ** 2 + g[i][l][1] ** 2 for l in range(layers)))
-    loading = max(trace >> load, max(diag) >> LOAD_FLOOR)
+    least = min(get(r_st, i, i)[0] for i in rows)
+    loading = max((load * least) << 6, max(diag) >> LOAD_FLOOR)
     diag = [d + loading for d in diag]
 
     # normalization shift 2t

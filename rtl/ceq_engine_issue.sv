@@ -10,7 +10,7 @@ module ceq_engine_issue
 
   // operand state
   input  z_state_t   z_state [32],
-  input  l_state_t   l_state [28],
+  input  l_state_t   l_state [32],
   input  logic [7:0] r_diagonal_valid,
   input  logic [7:0] a_diagonal_valid,
   input  logic       shift_valid,
@@ -245,8 +245,10 @@ module ceq_engine_issue
 
   always_comb begin
     all_a = &a_diagonal_valid;
-    for (int n = 0; n < 28; n++) begin
-      all_a = all_a && (l_state[n] != L_EMPTY);
+    for (int n = 0; n < 32; n++) begin
+      if (lower_used(n)) begin
+        all_a = all_a && (l_state[n] != L_EMPTY);
+      end
     end
   end
 

@@ -57,11 +57,18 @@ package ceq_engine_pkg;
     logic [1:0] layer;
   } op_t;
 
-  // lower-triangle index of (i, j), i > j
+  // lower-triangle index of (i, j), i > j, with the row parity as the top bit, so that
+  // the entries of one unit's rows form one half: even rows at 0 .. 11, odd rows at 16 .. 31
   function automatic logic [4:0] lower_index(input logic [3:0] i, input logic [3:0] j);
-    logic [5:0] base;
-    base = (6'(i) * (6'(i) - 6'd1)) >> 1;
-    return 5'(base + 6'(j));
+    logic [1:0] m;
+    logic [3:0] base;
+    m = i[2:1];
+    base = i[0] ? 4'(m) * 4'(m) : 4'(m) * 4'(m - 2'd1);
+    return {i[0], base + j};
+  endfunction
+
+  function automatic logic lower_used(input int n);
+    return n < 12 || n >= 16;
   endfunction
 
   // channel index of port p and layer l

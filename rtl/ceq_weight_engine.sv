@@ -33,7 +33,7 @@ module ceq_weight_engine
   input  logic         lanes_tag
 );
 
-  localparam int LOAD = 4;
+  localparam int LOAD = 2;
   localparam int LOAD_FLOOR = 10;
   localparam logic [14:0] GAIN = 15'd20066;
 
@@ -238,7 +238,8 @@ module ceq_weight_engine
   logic signed [39:0] diagonal [8];
   logic [7:0]         r_diagonal_valid;
   logic [7:0]         a_diagonal_valid;
-  logic [39:0]        trace;
+  logic signed [31:0] least;
+  logic signed [39:0] least_loading;
   logic [39:0]        largest_diagonal;
   logic [39:0]        loading;
   logic               loading_go;
@@ -252,6 +253,7 @@ module ceq_weight_engine
   logic [39:0]        loaded;
 
   assign loading_go = issue[0] && op[0].kind == OP_LOADING;
+  assign least_loading = (40'(least) * 40'(LOAD)) <<< 6;
   assign loaded = largest_diagonal + loading;
 
   always_comb begin
@@ -265,11 +267,10 @@ module ceq_weight_engine
 
   always_ff @(posedge clk) begin
     if (start) begin
-      trace <= '0;
       largest_diagonal <= '0;
     end else begin
-      if (arrive && arrive_diagonal) begin
-        trace <= trace + (40'($signed(cov_rdata[63:32])) << 6);
+      if (arrive && arrive_diagonal && (arrive_port == 3'd0 || $signed(cov_rdata[63:32]) < least)) begin
+        least <= $signed(cov_rdata[63:32]);
       end
       for (int u = 0; u < 2; u++) begin
         if (valid_4[u] && op_4[u].kind == OP_DIAGONAL && op_4[u].last && raw_re[u][39:0] > largest_diagonal) begin
@@ -281,7 +282,7 @@ module ceq_weight_engine
 
   always_ff @(posedge clk) begin
     if (loading_go) begin
-      loading <= ((trace >> LOAD) > (largest_diagonal >> LOAD_FLOOR)) ? trace >> LOAD : largest_diagonal >> LOAD_FLOOR;
+      loading <= (least_loading > $signed(largest_diagonal >> LOAD_FLOOR)) ? least_loading : largest_diagonal >> LOAD_FLOOR;
     end
     if (shift_go) begin
       shift <= 7'(loaded_size) - 7'sd16 + 7'(loaded_size[0]);
@@ -372,13 +373,14 @@ module ceq_weight_engine
     end
   end
 
-  // working store, written in place by at most one unit per entry and cycle
+  // working store, written in place by at most one unit per entry and cycle; channel entry
+  // (p, l) is written only by the unit of layer l, lower entries by either unit
   logic signed [23:0] z_re [32];
   logic signed [23:0] z_im [32];
   z_state_t           z_state [32];
-  logic signed [17:0] l_re [28];
-  logic signed [17:0] l_im [28];
-  l_state_t           l_state [28];
+  logic signed [17:0] l_re [32];
+  logic signed [17:0] l_im [32];
+  l_state_t           l_state [32];
 
   logic               z_hit [2];
   logic [4:0]         z_target [2];
@@ -443,12 +445,12 @@ module ceq_weight_engine
   end
 
   for (genvar n = 0; n < 32; n++) begin : g_channel
+    localparam int U = n % 2;
+
     logic write;
-    logic from_y;
     logic entry_clock;
 
-    assign from_y = z_hit[1] && z_target[1] == 5'(n);
-    assign write = from_y || (z_hit[0] && z_target[0] == 5'(n));
+    assign write = z_hit[U] && z_target[U] == 5'(n);
 
     ceq_clock_gate u_gate (
       .clk     (clk),
@@ -461,8 +463,8 @@ module ceq_weight_engine
     logic signed [23:0] value_im;
 
     always_ff @(posedge entry_clock) begin
-      value_re <= from_y ? result_re[1] : result_re[0];
-      value_im <= from_y ? result_im[1] : result_im[0];
+      value_re <= result_re[U];
+      value_im <= result_im[U];
     end
 
     assign z_re[n] = value_re;
@@ -471,48 +473,52 @@ module ceq_weight_engine
     always_ff @(posedge clk) begin
       if (start) begin
         z_state[n] <= Z_EMPTY;
-      end else if (write && from_y) begin
-        z_state[n] <= z_next[1];
       end else if (write) begin
-        z_state[n] <= z_next[0];
+        z_state[n] <= z_next[U];
       end
     end
   end
 
-  for (genvar n = 0; n < 28; n++) begin : g_lower
-    logic write;
-    logic from_y;
-    logic entry_clock;
+  for (genvar n = 0; n < 32; n++) begin : g_lower
+    if (lower_used(n)) begin : g_entry
+      logic write;
+      logic from_y;
+      logic entry_clock;
 
-    assign from_y = l_hit[1] && l_target[1] == 5'(n);
-    assign write = from_y || (l_hit[0] && l_target[0] == 5'(n));
+      assign from_y = l_hit[1] && l_target[1] == 5'(n);
+      assign write = from_y || (l_hit[0] && l_target[0] == 5'(n));
 
-    ceq_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (write),
-      .scan_en (scan_en),
-      .gclk    (entry_clock)
-    );
+      ceq_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (write),
+        .scan_en (scan_en),
+        .gclk    (entry_clock)
+      );
 
-    logic signed [17:0] value_re;
-    logic signed [17:0] value_im;
+      logic signed [17:0] value_re;
+      logic signed [17:0] value_im;
 
-    always_ff @(posedge entry_clock) begin
-      value_re <= 18'(from_y ? result_re[1] : result_re[0]);
-      value_im <= 18'(from_y ? result_im[1] : result_im[0]);
-    end
-
-    assign l_re[n] = value_re;
-    assign l_im[n] = value_im;
-
-    always_ff @(posedge clk) begin
-      if (start) begin
-        l_state[n] <= L_EMPTY;
-      end else if (write && from_y) begin
-        l_state[n] <= l_next[1];
-      end else if (write) begin
-        l_state[n] <= l_next[0];
+      always_ff @(posedge entry_clock) begin
+        value_re <= 18'(from_y ? result_re[1] : result_re[0]);
+        value_im <= 18'(from_y ? result_im[1] : result_im[0]);
       end
+
+      assign l_re[n] = value_re;
+      assign l_im[n] = value_im;
+
+      always_ff @(posedge clk) begin
+        if (start) begin
+          l_state[n] <= L_EMPTY;
+        end else if (write && from_y) begin
+          l_state[n] <= l_next[1];
+        end else if (write) begin
+          l_state[n] <= l_next[0];
+        end
+      end
+    end else begin : g_unused
+      assign l_re[n] = '0;
+      assign l_im[n] = '0;
+      assign l_state[n] = L_EMPTY;
     end
   end
 
@@ -716,16 +722,32 @@ module ceq_weight_engine
     assign word = buffer[issued.word_entry];
     assign half = issued.word_half ? word[63:32] : word[31:0];
 
+    // only this unit's layers of the channel store hold 24-bit values (P, V); G, M and Z fit
+    // 18 bits, and this unit reads lower entries of its own rows alone
+    logic signed [17:0] channel_re;
+    logic signed [17:0] channel_im;
+    logic [5:0]         channel_top_re;
+    logic [5:0]         channel_top_im;
+    logic [4:0]         own_channel;
+    logic [4:0]         own_lower;
+
+    assign own_channel = {issued.a_index[4:1], 1'(u)};
+    assign own_lower = {1'(u), issued.a_index[3:0]};
+    assign channel_re = z_re[issued.a_index][17:0];
+    assign channel_im = z_im[issued.a_index][17:0];
+    assign channel_top_re = issued.a_index[0] == 1'(u) ? z_re[own_channel][23:18] : {6{channel_re[17]}};
+    assign channel_top_im = issued.a_index[0] == 1'(u) ? z_im[own_channel][23:18] : {6{channel_im[17]}};
+
     always_comb begin
       if (issued.a_from_word) begin
         a_re = 24'($signed(half[31:16]));
         a_im = 24'($signed(half[15:0]));
       end else if (issued.a_from_z) begin
-        a_re = z_re[issued.a_index];
-        a_im = z_im[issued.a_index];
+        a_re = {channel_top_re, channel_re};
+        a_im = {channel_top_im, channel_im};
       end else begin
-        a_re = 24'(l_re[issued.a_index]);
-        a_im = 24'(l_im[issued.a_index]);
+        a_re = 24'(l_re[own_lower]);
+        a_im = 24'(l_im[own_lower]);
       end
     end
 
@@ -769,32 +791,39 @@ module ceq_weight_engine
       .result_im (result_im[u])
     );
 
-    // starting value of a sum
-    logic [4:0] bias_lower;
-    logic [4:0] bias_channel;
-    logic [5:0] forward_shift;
+    // starting value of a sum, always from this unit's rows or layers; the channel entry holds
+    // G or Z there, both 18 bits
+    logic [4:0]         bias_lower;
+    logic [4:0]         bias_channel;
+    logic [2:0]         bias_diagonal;
+    logic signed [17:0] bias_channel_re;
+    logic signed [17:0] bias_channel_im;
+    logic [5:0]         forward_shift;
 
-    assign bias_lower = lower_index(at_3.row, at_3.col);
-    assign bias_channel = (at_3.kind == OP_FORWARD_SUM) ? channel_index(at_3.col, at_3.layer) : channel_index(at_3.row, at_3.layer);
+    assign bias_lower = {1'(u), lower_index(at_3.row, at_3.col)[3:0]};
+    assign bias_channel = {(at_3.kind == OP_FORWARD_SUM) ? at_3.col[2:0] : at_3.row[2:0], at_3.layer[1], 1'(u)};
+    assign bias_diagonal = {at_3.row[2:1], 1'(u)};
+    assign bias_channel_re = z_re[bias_channel][17:0];
+    assign bias_channel_im = z_im[bias_channel][17:0];
     assign forward_shift = 6'(7'sd24 - 7'(half_shift));
 
     always_comb begin
       bias_re[u] = '0;
       bias_im[u] = '0;
       case (at_3.kind)
-        OP_DIAGONAL: bias_re[u] = 48'(diagonal[at_3.row[2:0]]);
-        OP_PIVOT: bias_re[u] = 48'(diagonal[at_3.row[2:0]]) <<< 16;
+        OP_DIAGONAL: bias_re[u] = 48'(diagonal[bias_diagonal]);
+        OP_PIVOT: bias_re[u] = 48'(diagonal[bias_diagonal]) <<< 16;
         OP_LOWER_SUM: begin
           bias_re[u] = 48'(l_re[bias_lower]) <<< 16;
           bias_im[u] = 48'(l_im[bias_lower]) <<< 16;
         end
         OP_FORWARD_SUM: begin
-          bias_re[u] = 48'(z_re[bias_channel]) <<< forward_shift;
-          bias_im[u] = 48'(z_im[bias_channel]) <<< forward_shift;
+          bias_re[u] = 48'(bias_channel_re) <<< forward_shift;
+          bias_im[u] = 48'(bias_channel_im) <<< forward_shift;
         end
         OP_BACK_SUM: begin
-          bias_re[u] = 48'(z_re[bias_channel]) <<< 16;
-          bias_im[u] = 48'(z_im[bias_channel]) <<< 16;
+          bias_re[u] = 48'(bias_channel_re) <<< 16;
+          bias_im[u] = 48'(bias_channel_im) <<< 16;
         end
         default: begin
         end
