@@ -156,7 +156,7 @@ Stream framing
 
 A slot is a DMRS symbol followed by 1 to 13 data symbols. Every symbol is exactly 12 N_PRB beats in subcarrier order, beat k being subcarrier k mod 12 of PRB floor(k / 12). The hub asserts ``in_sym`` on the first beat of every symbol and ``in_slot`` as well on the first beat of every slot. The first symbol of a slot is its DMRS symbol, in which type-1 DMRS of configuration type 1 occupies every subcarrier with two CDM groups without data: CDM group 0 (ports 0 and 1) on even subcarriers and CDM group 1 (ports 2 and 3) on odd ones. Layer l is carried on DMRS port l. The other symbols carry PUSCH data on every subcarrier.
 
-A symbol marker resets the block's subcarrier count, so a beat with ``in_sym`` always starts a symbol. A beat with ``in_slot`` starts a slot and a DMRS symbol. A symbol that ends early, or one longer than 12 N_PRB beats, gives undefined results for that slot only; the next ``in_slot`` recovers. After ``core_rst_n`` the block discards accepted beats until the first beat with ``in_slot``.
+A symbol marker resets the block's subcarrier count, so a beat with ``in_sym`` always starts a symbol. A beat with ``in_slot`` starts a slot and a DMRS symbol. A symbol that ends early, or one longer than 12 N_PRB beats, gives undefined results until the next ``core_rst_n``, because the reorder buffer places whole PRBs by counting. After ``core_rst_n`` the block discards accepted beats until the first beat with ``in_slot``.
 
 The egress carries only the data symbols. Each is 12 N_PRB beats in subcarrier order with ``out_sym`` on its first beat, and ``out_slot`` too on the first beat of the first data symbol of each slot.
 
@@ -282,7 +282,7 @@ Requests that meet on one resource have these outcomes.
    * - a read of ``STATUS`` in the cycle in which the core's report arrives
      - either the old or the new value; the next read shows the new one
    * - ``in_slot`` on a beat that is not the first after a full symbol
-     - starts a slot; the cut symbol's results are undefined
+     - starts a slot; results are undefined until the next ``core_rst_n``
 
 Resets
 ------
