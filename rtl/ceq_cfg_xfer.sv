@@ -1,0 +1,163 @@
+module ceq_cfg_xfer
+  import ceq_cfg_pkg::*;
+(
+  input  logic      cfg_clk,
+  input  logic      cfg_rst_n,
+  input  logic      core_clk,
+  input  logic      core_rst_n,
+
+  // register port side
+  input  logic      copy_send,
+  input  copy_t     copy_data,
+  output logic      copy_launch,
+  output logic      copy_busy,
+  output status_t   report,
+  output logic      report_strobe,
+
+  // core side
+  input  logic      copy_allow,
+  output logic      copy_waiting,
+  output copy_t     copy,
+  output logic      copy_strobe,
+  input  status_t   status
+);
+
+  logic      copy_req;
+  logic      copy_req_sync;
+  logic      copy_ack;
+  logic      copy_ack_sync;
+  logic      copy_armed;
+  logic      copy_take;
+  copy_t     copy_held;
+
+  logic      status_req;
+  logic      status_req_sync;
+  logic      status_ack;
+  logic      status_ack_sync;
+  logic      status_armed;
+  logic      status_first;
+  logic      status_launch;
+  logic      status_take;
+  status_t   status_held;
+
+  ceq_sync u_copy_req_sync (
+    .clk (core_clk),
+    .d   (copy_req),
+    .q   (copy_req_sync)
+  );
+
+  ceq_sync u_copy_ack_sync (
+    .clk (cfg_clk),
+    .d   (copy_ack),
+    .q   (copy_ack_sync)
+  );
+
+  ceq_sync u_status_req_sync (
+    .clk (cfg_clk),
+    .d   (status_req),
+    .q   (status_req_sync)
+  );
+
+  ceq_sync u_status_ack_sync (
+    .clk (core_clk),
+    .d   (status_ack),
+    .q   (status_ack_sync)
+  );
+
+  // settings sender, cfg_clk
+  assign copy_launch = copy_send && !copy_req && !copy_ack_sync;
+  assign copy_busy = copy_req || copy_ack_sync;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n)
+      copy_req <= 1'b0;
+    else if (copy_launch)
+      copy_req <= 1'b1;
+    else if (copy_ack_sync)
+      copy_req <= 1'b0;
+  end
+
+  // held unchanged from launch to acknowledge, and through a reset
+  always_ff @(posedge cfg_clk) begin
+    if (copy_launch)
+      copy_held <= copy_data;
+  end
+
+  // settings receiver, core_clk
+  // a request already high when the reset ends is acknowledged and dropped,
+  // because the reset may have cut its copy short
+  assign copy_waiting = copy_req_sync && !copy_ack && copy_armed;
+  assign copy_take = copy_waiting && copy_allow;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      copy_armed <= 1'b0;
+      copy_ack <= 1'b0;
+      copy_strobe <= 1'b0;
+    end else begin
+      copy_strobe <= copy_take;
+      if (!copy_req_sync)
+        copy_armed <= 1'b1;
+      if (!copy_req_sync)
+        copy_ack <= 1'b0;
+      else if (copy_take || !copy_armed)
+        copy_ack <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      copy <= '0;
+      copy.settings <= SETTINGS_RESET;
+    end else if (copy_take) begin
+      copy <= copy_held;
+    end
+  end
+
+  // status sender, core_clk
+  assign status_launch = !status_req && !status_ack_sync && (status_first || status != status_held);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      status_req <= 1'b0;
+      status_first <= 1'b1;
+    end else if (status_launch) begin
+      status_req <= 1'b1;
+      status_first <= 1'b0;
+    end else if (status_ack_sync) begin
+      status_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (status_launch)
+      status_held <= status;
+  end
+
+  // status receiver, cfg_clk
+  assign status_take = status_req_sync && !status_ack && status_armed;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      status_armed <= 1'b0;
+      status_ack <= 1'b0;
+      report_strobe <= 1'b0;
+    end else begin
+      report_strobe <= status_take;
+      if (!status_req_sync)
+        status_armed <= 1'b1;
+      if (!status_req_sync)
+        status_ack <= 1'b0;
+      else if (status_take || !status_armed)
+        status_ack <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n)
+      report <= '0;
+    else if (status_take)
+      report <= status_held;
+  end
+
+endmodule
