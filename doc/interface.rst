@@ -178,7 +178,7 @@ A beat transfers on a rising edge of ``core_clk`` at which ``in_valid`` and ``in
 
 ``in_ready`` is low while ``core_rst_n`` is asserted, from the moment of assertion and without waiting for a clock edge, and stays low after the reset ends until the core holds a copy of the committed settings (about 10 ``cfg_clk`` cycles).
 
-In the DMRS symbol the estimator of a PRB needs the DMRS of its neighbours, so the block paces the DMRS symbol at the rate of its weight engine: ``in_ready`` is low for most of that symbol when N_PRB is large (about 410 cycles per PRB of each partition after the first few PRBs). Data symbols are taken at the equalizer rate, one subcarrier in every 8 cycles or better on average, once the weights of their PRB are written.
+In the DMRS symbol the estimator of a PRB needs the DMRS of its neighbours, so the block paces the DMRS symbol at the rate of its weight engine: ``in_ready`` is low for most of that symbol when N_PRB is large (about 410 cycles per PRB of each partition after the first few PRBs). ``in_ready`` is also low for about 5 cycles after every accepted ``in_slot`` beat, while the DMRS sequence of the new slot is started, and for a few cycles when a settings copy arrives from the register port, because the core takes the copy only in a cycle without a transfer. Data symbols are taken at the equalizer rate, one subcarrier in every 8 cycles or better on average, once the weights of their PRB are written.
 
 Egress
 ------
@@ -247,7 +247,7 @@ Address bits 1 and 0 are ignored. Unmapped addresses read 0 and ignore writes, a
    * - 0x0020
      - ``STATUS``
      - read
-     - 0
+     - 0x00000001
      - bit 0: commit busy; bits 12 to 8: slot number at which the last commit applied; bit 16: a commit has applied since the core's reset ended
    * - 0x0024
      - ``WEIGHT_LATENCY``
@@ -264,7 +264,7 @@ Address bits 1 and 0 are ignored. Unmapped addresses read 0 and ignore writes, a
 
 ``STATUS`` bit 0 is set by a commit write and cleared when the core reports that the last commit has applied. Bits 12 to 8 and bit 16 are the core's report, which reaches the register port within about 10 ``cfg_clk`` cycles of the slot start.
 
-The weight latency of a slot counts from the cycle in which the last beat of its DMRS symbol would have been accepted without stalls (the cycle of the first accepted DMRS beat plus 12 N_PRB - 1) to the cycle in which the last weight of any PRB of that slot is written. ``WEIGHT_LATENCY`` and ``WEIGHT_SPAN`` are updated when all N_PRB PRBs of a slot have their weights, and reach the register port within about 10 ``cfg_clk`` cycles.
+The weight latency of a slot counts from the cycle in which the last beat of its DMRS symbol would have been accepted without stalls (the cycle of the first accepted DMRS beat plus 12 N_PRB - 1) to the cycle in which the last weight of any PRB of that slot is written. ``WEIGHT_LATENCY`` and ``WEIGHT_SPAN`` are updated when all N_PRB PRBs of a slot have their weights, and reach the register port within about 10 ``cfg_clk`` cycles. A ``core_rst_n`` leaves them as they were. After a ``cfg_rst_n`` they read 0 until a slot that started after the reset has all its weights, because measurements in progress at the reset are dropped.
 
 Requests that meet on one resource have these outcomes.
 

@@ -192,7 +192,7 @@ Constants shared by both levels are in ``ceq_pkg``: the input buffer depth (``IN
 Beats in a partition
 ~~~~~~~~~~~~~~~~~~~~
 
-In a DMRS symbol, the owner of PRB q receives subcarriers 8 to 11 of PRB q - 1 (take 2), its own 12 subcarriers (take 1) and subcarriers 0 to 3 of PRB q + 1 (take 3), in that order. At the band edges the missing neighbour beats are not sent, and ``dist_first_prb`` or ``dist_last_prb`` on the own beats tells the front end to replace the missing neighbour pair estimate by the nearest own pair estimate (the pair at n = 0 stands for n = -1, and the pair at n = 2 for n = 3). In data symbols only the owner takes a beat. The input buffer holds DMRS and data beats in arrival order. The front end takes DMRS beats at one per cycle while it has room, and the lanes take data beats once the weights of their PRB are written.
+In a DMRS symbol, the owner of PRB q receives subcarriers 8 to 11 of PRB q - 1 (take 2), its own 12 subcarriers (take 1) and subcarriers 0 to 3 of PRB q + 1 (take 3), in that order. At the band edges the missing neighbour beats are not sent, and ``dist_first_prb`` or ``dist_last_prb`` on the own beats tells the front end to replace the missing neighbour pair estimate by the nearest own pair estimate (the pair at n = 0 stands for n = -1, and the pair at n = 2 for n = 3). In data symbols only the owner takes a beat. The lanes load a PRB's weights after taking its first beat whenever the PRB or the slot changes, and again if the engine has written the PRB they hold. The input buffer holds DMRS and data beats in arrival order. The front end takes DMRS beats at one per cycle while it has room, and the lanes take data beats once the weights of their PRB are written.
 
 Numerics
 --------
@@ -266,7 +266,7 @@ The weight RAMs are single-buffered. The engine writes a PRB's weights of a new 
 Reorder buffer
 ~~~~~~~~~~~~~~
 
-Bank b holds the PRBs of partition b as a ring of 21 PRB slots of 12 words, so 1,008 of its 1,024 subcarrier entries are used. PRB slot s uses words 12s to 12s + 11, one per subcarrier, layer l at bits 32l + 31 to 32l. Each bank has a write slot counter and a read slot counter, both modulo 21, which run on across symbols and slots and are never derived from the PRB index. The noise variance codes and the PRB's flags of the 84 PRB slots are held in flip-flops beside the banks, indexed by the same counters. Each bank has a two-entry write queue, and a write waits for a cycle in which the egress does not read that bank, so writes never delay the egress. A partition starts returning a PRB only when it holds a return credit, and the egress returns one credit when it has read the last subcarrier of a PRB slot.
+Bank b holds the PRBs of partition b as a ring of 21 PRB slots of 12 words, so 1,008 of its 1,024 subcarrier entries are used. PRB slot s uses words 12s to 12s + 11, one per subcarrier, layer l at bits 32l + 31 to 32l. Each bank has a write slot counter and a read slot counter, both modulo 21, which run on across symbols and slots and are never derived from the PRB index. The noise variance codes and the PRB's flags of the 84 PRB slots are held in flip-flops beside the banks, indexed by the same counters. Each bank has a two-entry write queue, and a write waits for a cycle in which the egress does not read that bank. A partition completes a word every 4 cycles at most, so the queue fills only while the egress has read the same bank for several cycles in a row; the egress then leaves that bank alone for one cycle to let the queue drain. A partition starts returning a PRB only when it holds a return credit, and the egress returns one credit when it has read the last subcarrier of a PRB slot.
 
 A read reaches the egress pins within 4 cycles of its request. The request is registered into the RAM at the first edge, the bank is selected and registered at the second, and the egress output register drives the pins from the third. A skid buffer absorbs the read pipeline when ``out_ready`` falls.
 
