@@ -480,9 +480,14 @@ module ceq_lanes #(
     end
 
     // result record
+    // each layer field has its own decoded enable, because a variable part-select
+    // target becomes a negative-offset shift in the Yosys netlist, which Verilator
+    // evaluates as zero above layer 0
     always_ff @(posedge clk) begin
-      if (round_done && result_lanes[k]) begin
-        record[40 * result_layer +: 40] <= {result_noise, x_i, x_q};
+      for (int l = 0; l < 4; l++) begin
+        if (round_done && result_lanes[k] && result_layer == l) begin
+          record[40 * l +: 40] <= {result_noise, x_i, x_q};
+        end
       end
     end
 
