@@ -17,13 +17,13 @@ The datapath has two complex multiply-accumulate units, a reciprocal square root
    * - ``ceq_engine_unit``
      - operand registers, complex multiplier, 48-bit complex accumulator, rounding, shift and saturation
    * - ``ceq_engine_cmul``
-     - complex product of a 24-bit and an 18-bit operand in two stages, eight 24 x 9 partial products in the first
+     - complex product of a 24-bit and an 18-bit operand in two stages, the four real products as radix-4 Booth rows reduced to carry-save form in the first, the complex sums in the second
    * - ``ceq_engine_rsqrt``, ``ceq_engine_rsqrt_table``
      - leading-one normalization, 48-entry seed table, one Newton step on a 16 x 23 product, five stages
    * - ``ceq_engine_factor``
      - per-layer sequencer with a 24 x 17 multiplier for the square, gain factor, noise code and exponent
    * - ``ceq_engine_pkg``
-     - operation kinds, entry states, operation record, index functions
+     - operation kinds, entry states, operation record, index functions, carry-save adder
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +43,8 @@ The datapath has two complex multiply-accumulate units, a reciprocal square root
    * - pivots
      - 8 of 16 + 4 bits
      - R_j, q_j
+
+Rows and layers are shared between the units by parity, so most reads stay within one half of the store. A unit writes only the channel entries of its own layers, and its starting values and first operands come from its own rows and layers, except the first operand G(i, l) of a Gram sum. The second operand, G(j, l), L(j, k) or L(k, p), can come from anywhere in the store. The channel store keeps 24 bits for P and V alone, so a unit reads the top 6 bits only from its own layers and extends the sign of the 18-bit values otherwise. The lower triangle is indexed with the row parity as the top bit, even rows at entries 0 to 11 and odd rows at 16 to 31, which makes each unit's half contiguous.
 
 Numerics
 --------
@@ -204,23 +206,25 @@ At 4 layers a PRB needs 608 complex multiply-accumulates, 32 G scales, 12 sums w
 Size
 ----
 
-Yosys with abc, mapped to the ASAP7 RVT cells without a timing target, gives an estimate of 77,818 cells (8,283 um2), of which 6,423 are flip-flops and 68 are clock gates. Generic gate counts split it as follows.
+Yosys with abc, mapped to the ASAP7 RVT SS cells without a timing target, gives an estimate of 62,727 cells (7,084 um2), of which 6,550 are flip-flops and 68 are clock gates. Separate runs of the same flow on each module split it as follows, and the rest is the working store with its multiplexers and the PRB control.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - generic gates
-   * - two units (multipliers, accumulators, rounding and saturation)
-     - 31,700
-   * - working store, its read multiplexers and write-back
-     - 39,000
+     - cells
+   * - two units, of which 15,008 in the complex multipliers
+     - 22,380
    * - two issue sequencers
-     - 5,000
+     - 3,266
    * - factor sequencer and multiplier
-     - 4,500
+     - 4,235
    * - reciprocal square root
-     - 3,300
+     - 2,626
+   * - working store, operand multiplexers, loading, normalization and control
+     - 30,220
+
+Two choices keep the size down, the split of the store by parity described above and the multiplier. Each real product is a radix-4 Booth array whose carry-save result is registered, so a product needs 9 rows instead of 18 and no carry-propagate adder of its own. Each complex sum then reduces its two carry-save products in two more carry-save levels and one adder.
 
 Ports and handshakes
 --------------------
@@ -293,15 +297,17 @@ The RTL was compared with the model in a unit testbench on Verilator, which chec
    * - run
      - PRBs
      - result
-   * - random channels at 1 to 4 layers, SNR from -5 to 40 dB, with and without an interferer, random BETA, and the zero, noise-free, full-scale, random and tiny banks
-     - 400
+   * - random channels at 1 to 4 layers, SNR from -5 to 40 dB, with and without an interferer, random BETA, and the zero, noise-free, full-scale, random and tiny banks, with the loading set by the smallest noise term in 424 PRBs, by the floor in 126 and by both in 50
+     - 600
      - bit-exact, every PRB in exactly its scheduled cycles
    * - the same with banks arriving at random times
-     - 400
+     - 600
      - bit-exact
    * - the same with random ``lanes_busy`` and ``lanes_tag``
-     - 400
+     - 600
      - bit-exact, no first write against the lanes' slot
    * - Icarus Verilog, four-state
      - 30
      - bit-exact, cycles as scheduled
+
+The complex multiplier was also checked alone against the exact complex product, over 2,000,000 random operand pairs with both conjugation settings and with the extreme values of both operands mixed in. Every product was exact.

@@ -1,4 +1,6 @@
-module ceq_engine_cmul (
+module ceq_engine_cmul
+  import ceq_engine_pkg::*;
+(
   input  logic               clk,
   input  logic signed [23:0] a_re,
   input  logic signed [23:0] a_im,
@@ -9,60 +11,97 @@ module ceq_engine_cmul (
   output logic signed [42:0] p_im
 );
 
-  // the 18-bit operand is split into a signed upper and an unsigned lower half, so each
-  // stage-one product is 24 x 9
-  logic signed [8:0]  b_re_high;
-  logic signed [9:0]  b_re_low;
-  logic signed [8:0]  b_im_high;
-  logic signed [9:0]  b_im_low;
+  // radix-4 Booth product of a and b as a carry row above a sum row: each digit of b selects
+  // 0, +-a or +-2a, a negative digit inverts its row and adds its one in a correction row, and
+  // a carry-save tree takes the 10 rows to 2 in five levels
+  function automatic logic [85:0] product(input logic signed [23:0] a, input logic signed [17:0] b);
+    logic [18:0] digits;
+    logic [42:0] rows [10];
+    logic [42:0] level_1 [7];
+    logic [42:0] level_2 [5];
+    logic [42:0] level_3 [4];
+    logic [42:0] level_4 [3];
 
-  assign b_re_high = b_re[17:9];
-  assign b_re_low = {1'b0, b_re[8:0]};
-  assign b_im_high = b_im[17:9];
-  assign b_im_low = {1'b0, b_im[8:0]};
+    digits = {b, 1'b0};
+    rows[9] = '0;
+    for (int i = 0; i < 9; i++) begin
+      logic [2:0]  code;
+      logic        negative;
+      logic        single;
+      logic        double;
+      logic [24:0] multiple;
 
-  // stage one: partial products
-  logic signed [32:0] re_re_high;
-  logic signed [33:0] re_re_low;
-  logic signed [32:0] im_im_high;
-  logic signed [33:0] im_im_low;
-  logic signed [32:0] re_im_high;
-  logic signed [33:0] re_im_low;
-  logic signed [32:0] im_re_high;
-  logic signed [33:0] im_re_low;
-  logic               conj_1;
+      code = digits[2 * i +: 3];
+      negative = code[2] && !(code[1] && code[0]);
+      single = code[1] ^ code[0];
+      double = code == 3'b011 || code == 3'b100;
+      multiple = ({25{single}} & 25'(a)) | ({25{double}} & {a, 1'b0});
+      multiple = multiple ^ {25{negative}};
+      rows[i] = 43'($signed(multiple)) << (2 * i);
+      rows[9][2 * i] = negative;
+    end
+
+    {level_1[0], level_1[1]} = compress(rows[0], rows[1], rows[2]);
+    {level_1[2], level_1[3]} = compress(rows[3], rows[4], rows[5]);
+    {level_1[4], level_1[5]} = compress(rows[6], rows[7], rows[8]);
+    level_1[6] = rows[9];
+
+    {level_2[0], level_2[1]} = compress(level_1[0], level_1[1], level_1[2]);
+    {level_2[2], level_2[3]} = compress(level_1[3], level_1[4], level_1[5]);
+    level_2[4] = level_1[6];
+
+    {level_3[0], level_3[1]} = compress(level_2[0], level_2[1], level_2[2]);
+    level_3[2] = level_2[3];
+    level_3[3] = level_2[4];
+
+    {level_4[0], level_4[1]} = compress(level_3[0], level_3[1], level_3[2]);
+    level_4[2] = level_3[3];
+
+    return compress(level_4[0], level_4[1], level_4[2]);
+  endfunction
+
+  // stage one: the four real products in carry-save form
+  logic [42:0] re_re_sum_1;
+  logic [42:0] re_re_carry_1;
+  logic [42:0] im_im_sum_1;
+  logic [42:0] im_im_carry_1;
+  logic [42:0] re_im_sum_1;
+  logic [42:0] re_im_carry_1;
+  logic [42:0] im_re_sum_1;
+  logic [42:0] im_re_carry_1;
+  logic        conj_1;
 
   always_ff @(posedge clk) begin
-    re_re_high <= a_re * b_re_high;
-    re_re_low <= a_re * b_re_low;
-    im_im_high <= a_im * b_im_high;
-    im_im_low <= a_im * b_im_low;
-    re_im_high <= a_re * b_im_high;
-    re_im_low <= a_re * b_im_low;
-    im_re_high <= a_im * b_re_high;
-    im_re_low <= a_im * b_re_low;
+    {re_re_carry_1, re_re_sum_1} <= product(a_re, b_re);
+    {im_im_carry_1, im_im_sum_1} <= product(a_im, b_im);
+    {re_im_carry_1, re_im_sum_1} <= product(a_re, b_im);
+    {im_re_carry_1, im_re_sum_1} <= product(a_im, b_re);
     conj_1 <= conj_b;
   end
 
-  // stage two: real products and the complex sum
-  logic signed [42:0] re_re;
-  logic signed [42:0] im_im;
-  logic signed [42:0] re_im;
-  logic signed [42:0] im_re;
-
-  assign re_re = (43'(re_re_high) <<< 9) + 43'(re_re_low);
-  assign im_im = (43'(im_im_high) <<< 9) + 43'(im_im_low);
-  assign re_im = (43'(re_im_high) <<< 9) + 43'(re_im_low);
-  assign im_re = (43'(im_re_high) <<< 9) + 43'(im_re_low);
+  // stage two: x + y or x - y of two carry-save values; a subtraction inverts both rows of y
+  // and puts its two ones into the free lowest bits of the carry rows
+  function automatic logic [42:0] combine(
+    input logic [42:0] x_sum,
+    input logic [42:0] x_carry,
+    input logic [42:0] y_sum,
+    input logic [42:0] y_carry,
+    input logic        subtract
+  );
+    logic [42:0] first_sum;
+    logic [42:0] first_carry;
+    logic [42:0] second_sum;
+    logic [42:0] second_carry;
+    {first_carry, first_sum} = compress(x_sum, x_carry, y_sum ^ {43{subtract}});
+    first_carry[0] = subtract;
+    {second_carry, second_sum} = compress(first_sum, first_carry, y_carry ^ {43{subtract}});
+    second_carry[0] = subtract;
+    return second_sum + second_carry;
+  endfunction
 
   always_ff @(posedge clk) begin
-    if (conj_1) begin
-      p_re <= re_re + im_im;
-      p_im <= im_re - re_im;
-    end else begin
-      p_re <= re_re - im_im;
-      p_im <= re_im + im_re;
-    end
+    p_re <= combine(re_re_sum_1, re_re_carry_1, im_im_sum_1, im_im_carry_1, !conj_1);
+    p_im <= combine(im_re_sum_1, im_re_carry_1, re_im_sum_1, re_im_carry_1, conj_1);
   end
 
 endmodule

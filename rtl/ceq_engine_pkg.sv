@@ -76,4 +76,9 @@ package ceq_engine_pkg;
     return {p[2:0], l};
   endfunction
 
+  // carry-save adder of three rows, carry row above the sum row; bit 0 of the carry row is 0
+  function automatic logic [85:0] compress(input logic [42:0] x, input logic [42:0] y, input logic [42:0] z);
+    return {43'((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
+
 endpackage

@@ -506,15 +506,19 @@ module ceq_weight_engine
       assign l_re[n] = value_re;
       assign l_im[n] = value_im;
 
+      l_state_t state;
+
       always_ff @(posedge clk) begin
         if (start) begin
-          l_state[n] <= L_EMPTY;
+          state <= L_EMPTY;
         end else if (write && from_y) begin
-          l_state[n] <= l_next[1];
+          state <= l_next[1];
         end else if (write) begin
-          l_state[n] <= l_next[0];
+          state <= l_next[0];
         end
       end
+
+      assign l_state[n] = state;
     end else begin : g_unused
       assign l_re[n] = '0;
       assign l_im[n] = '0;
@@ -751,14 +755,18 @@ module ceq_weight_engine
       end
     end
 
+    logic [2:0] pivot_index;
+
+    assign pivot_index = (issued.kind == OP_V_SCALE) ? issued.row[2:0] : issued.col[2:0];
+
     always_comb begin
       b_im = '0;
       if (issued.b_scalar) begin
         case (issued.kind)
           OP_G_SCALE: b_re = 18'(gain);
           OP_L_SCALE,
-          OP_Z_SCALE: b_re = 18'(pivot[issued.col[2:0]]);
-          OP_V_SCALE: b_re = 18'(pivot[issued.row[2:0]]);
+          OP_Z_SCALE,
+          OP_V_SCALE: b_re = 18'(pivot[pivot_index]);
           default: b_re = 18'(factor[issued.layer]);
         endcase
       end else if (issued.b_from_z) begin
@@ -800,7 +808,7 @@ module ceq_weight_engine
     logic signed [17:0] bias_channel_im;
     logic [5:0]         forward_shift;
 
-    assign bias_lower = {1'(u), lower_index(at_3.row, at_3.col)[3:0]};
+    assign bias_lower = {1'(u), 4'(lower_index(at_3.row, at_3.col))};
     assign bias_channel = {(at_3.kind == OP_FORWARD_SUM) ? at_3.col[2:0] : at_3.row[2:0], at_3.layer[1], 1'(u)};
     assign bias_diagonal = {at_3.row[2:1], 1'(u)};
     assign bias_channel_re = z_re[bias_channel][17:0];
