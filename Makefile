@@ -1,0 +1,84 @@
+NUM_CORES ?= 4
+
+# The platform overwrites DONT_USE_CELLS from a design's configuration, so it is set here.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+PART = build/ceq_part
+PART_RESULTS = $(PART)/results/asap7/ceq_part/base
+PART_REPORTS = $(PART)/reports/asap7/ceq_part/base
+PART_RTL = $(if $(wildcard designs/ceq_part.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ceq_part.json"))["files"]))'))
+ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ceq_part/config.mk \
+	WORK_HOME=$(CURDIR)/$(PART) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: all ci cases synth-part place-part ci-flow check-floorplan check-withdrawn-shape signoff FORCE
+
+all: place-part
+
+cases:
+	python3 model/gen_cases.py
+
+# content stamps: a stage is redone when its inputs change in content, not in date
+build/macros.stamp: FORCE
+	@echo | flow/stamp.sh $@ flow/macro_set.sh
+
+$(PART)/synth.stamp: FORCE | build/macros.stamp
+	@echo "$(DONT_USE_CELLS)" | flow/stamp.sh $@ build/macros.stamp flow/ceq_part/config.mk designs/ceq_part.json \
+		$(PART_RTL) flow/ceq_part/flow.sdc flow/ceq_part/constraints.sdc
+
+$(PART)/floorplan.stamp: FORCE | $(PART)/synth.stamp
+	@echo | flow/stamp.sh $@ $(PART)/synth.stamp flow/scan_swap.tcl flow/ceq_part/pins.tcl \
+		flow/ceq_part/macros.tcl flow/ceq_part/pdn.tcl
+
+$(PART)/place.stamp: FORCE | $(PART)/floorplan.stamp
+	@echo | flow/stamp.sh $@ $(PART)/floorplan.stamp flow/scan_stitch.tcl flow/ceq_part/global_place.tcl
+
+# macro set
+build/macros/shapes.txt: build/macros.stamp
+	flow/macro_set.sh build/macros
+
+# partition
+$(PART_RESULTS)/1_synth.odb: $(PART)/synth.stamp | build/macros/shapes.txt
+	$(ORFS_PART) clean_synth
+	$(ORFS_PART) synth
+	$(ORFS_PART) print-ADDITIONAL_LEFS | sed 's/^ADDITIONAL_LEFS[:=] *//' | tr ' ' '\n' | grep . > $(PART)/lef.list
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/report_units.tcl RUN_LOG_NAME_STEM=1_units REPORT_ODB=1_synth.odb
+
+$(PART_RESULTS)/2_floorplan.odb: $(PART)/floorplan.stamp | $(PART_RESULTS)/1_synth.odb
+	$(ORFS_PART) do-floorplan
+
+$(PART_RESULTS)/3_3_place_gp.odb: $(PART)/place.stamp | $(PART_RESULTS)/2_floorplan.odb
+	$(ORFS_PART) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_3_report REPORT_ODB=3_3_place_gp.odb
+
+$(PART_RESULTS)/3_place.odb: $(PART)/place.stamp | $(PART_RESULTS)/3_3_place_gp.odb
+	$(ORFS_PART) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_5_report REPORT_ODB=3_place.odb REPORT_CONGESTION=1
+
+synth-part: $(PART_RESULTS)/1_synth.odb
+	@cat $(PART_REPORTS)/1_synth_units.rpt
+
+place-part: $(PART_RESULTS)/3_place.odb
+	@cat $(PART_REPORTS)/3_3_place_gp_summary.rpt $(PART_REPORTS)/3_place_summary.rpt
+
+# top level
+-include flow/ceq_top/top.mk
+
+# checks
+check-withdrawn-shape: $(PART_RESULTS)/1_synth.odb
+	scripts/check_withdrawn_shape.sh build/macros $(PART)/lef.list $(PART_RESULTS)
+
+ci-flow: $(PART_RESULTS)/3_3_place_gp.odb check-withdrawn-shape
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+
+check-floorplan: $(PART_RESULTS)/3_place.odb
+	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+ci: ci-flow check-floorplan $(if $(wildcard flow/ceq_top/top.mk),ci-top-synth)
+	signoff run signoff/ceq_part.toml --only lock,design,bench
+	signoff run signoff/ceq_top.toml --only lock,design,bench
+	signoff run signoff/ceq_part.toml --early $(PART_RESULTS)/3_3_place_gp.odb
+
+signoff:
+	@echo "signoff: the flow ends at placement so far"
+	@false

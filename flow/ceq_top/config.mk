@@ -1,0 +1,63 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ceq_top
+export DESIGN_NICKNAME = ceq_top
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_DIR := $(abspath $(TOP_DIR)/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+MACRO_SET ?= $(PROJECT_DIR)/build/macros
+PART_VIEWS ?= $(PROJECT_DIR)/build/ceq_part/views
+
+# synthesis, with the partition as a black box
+DESIGN_JSON = $(PROJECT_DIR)/designs/ceq_top.json
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = ceq_part
+export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/synth_prepare.tcl
+export SDC_FILE = $(TOP_DIR)/flow.sdc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# hardened partition and reorder RAM
+export ADDITIONAL_LEFS = $(MACRO_SET)/lef/fakeram_256x128.lef \
+                         $(PART_VIEWS)/ceq_part.lef
+
+# the partition's RTL is read for its ports and names the partition's memories, so synthesis must know them as cells
+export ADDITIONAL_LIBS = $(MACRO_SET)/lib/fakeram_256x128.lib \
+                         $(MACRO_SET)/lib/fakeram_256x64.lib \
+                         $(MACRO_SET)/lib/fakeregfile_128x64.lib
+
+# timing corners after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SET)/lib/fakeram_256x128.lib $(PART_VIEWS)/ceq_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_SET)/lib/fakeram_256x128.lib $(PART_VIEWS)/ceq_part_fast.lib
+
+# floorplan: the outline is derived from the partition's abstract in the hook
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# placement: the partitions cover most of the die and block M1 to M6, which the placer's routability estimate
+# reads as overflow everywhere, so congestion is judged by the global route instead
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# clock tree: timing is repaired in the hook, once the port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/cts.tcl
+export TOP_SDC = $(TOP_DIR)/flow.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# routing layers: M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# the platform gives M8 and M9 no resistance, which stops the drop analysis of the final report
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

@@ -1,0 +1,24 @@
+create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+
+# test mode only selects the reset source, and both its values are signed off as modes
+set_case_analysis 0 [get_ports test_mode]
+
+source flow/ceq_top/constraints.sdc
+source flow/ceq_top/func_ports.sdc
+
+# Scan shift paths are timed at the functional period with scan_en left free, so one run closes both modes.
+# scan_en itself is constant in each signed-off mode, so its own paths are not timed.
+set_input_delay {*}$core_outside 0 [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# the reset pins are clocked inputs in shift, so the flow repairs their hold
+unset_path_exceptions -hold -from [get_ports core_rst_n]
+unset_path_exceptions -hold -from [get_ports cfg_rst_n]
+
+# The flow rebuilds every flop as a scan flop after reading these constraints, which would empty exceptions that
+# name flops, so the crossings of the handshake and its held data are bounded here between the clocks instead.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -1,0 +1,25 @@
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+
+# scan shift mode holds scan shift and test mode on
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+source flow/ceq_top/constraints.sdc
+
+# every core_clk port, resets and scan chains included
+set inputs [get_ports {in_valid in_sym in_slot in_data* out_ready core_rst_n scan_en test_mode scan_in*}]
+set_input_delay {*}$core_outside -max 4000 $inputs
+set_input_delay {*}$core_outside -min 0 $inputs
+set outputs [get_ports {in_ready out_valid out_sym out_slot out_data* out_noise_var* scan_out*}]
+set_output_delay {*}$core_outside -max 4000 $outputs
+set_output_delay {*}$core_outside -min 0 $outputs
+
+# register port and its reset
+set inputs [get_ports {cfg_rst_n cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$cfg_outside -max 4000 $inputs
+set_input_delay {*}$cfg_outside -min 0 $inputs
+set outputs [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$cfg_outside -max 4000 $outputs
+set_output_delay {*}$cfg_outside -min 0 $outputs
+
+source flow/ceq_top/crossings.sdc
