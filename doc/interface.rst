@@ -178,7 +178,7 @@ A beat transfers on a rising edge of ``core_clk`` at which ``in_valid`` and ``in
 
 ``in_ready`` is low while ``core_rst_n`` is asserted, from the moment of assertion and without waiting for a clock edge, and stays low after the reset ends until the core holds a copy of the committed settings (about 10 ``cfg_clk`` cycles).
 
-In the DMRS symbol the estimator of a PRB needs the DMRS of its neighbours, so the block paces the DMRS symbol at the rate of its weight engine: ``in_ready`` is low for most of that symbol when N_PRB is large (about 410 cycles per PRB of each partition after the first few PRBs). ``in_ready`` is also low for about 5 cycles after every accepted ``in_slot`` beat, while the DMRS sequence of the new slot is started, and for a few cycles when a settings copy arrives from the register port, because the core takes the copy only in a cycle without a transfer. Data symbols are taken at the equalizer rate, one subcarrier in every 8 cycles or better on average, once the weights of their PRB are written.
+In the DMRS symbol the estimator of a PRB needs the DMRS of its neighbours, so the block paces the DMRS symbol at the rate of its weight engine: ``in_ready`` is low for most of that symbol when N_PRB is large (about 430 cycles per PRB of each partition after the first few PRBs). ``in_ready`` is also low for about 5 cycles after every accepted ``in_slot`` beat, while the DMRS sequence of the new slot is started, and for a few cycles when a settings copy arrives from the register port, because the core takes the copy only in a cycle without a transfer. Data symbols are taken at the equalizer rate, one subcarrier in every 8 cycles or better on average, once the weights of their PRB are written.
 
 Egress
 ------

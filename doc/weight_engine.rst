@@ -17,11 +17,11 @@ The datapath has two complex multiply-accumulate units, a reciprocal square root
    * - ``ceq_engine_unit``
      - operand registers, complex multiplier, 48-bit complex accumulator, rounding, shift and saturation
    * - ``ceq_engine_cmul``
-     - complex product of a 24-bit and an 18-bit operand in two stages, the four real products as radix-4 Booth rows reduced to carry-save form in the first, the complex sums in the second
+     - complex product of a 24-bit and an 18-bit operand in two stages, the four real products as radix-4 Booth rows reduced to carry-save form in the first, the complex sums in the second, where a weight scale takes the negated imaginary part
    * - ``ceq_engine_rsqrt``, ``ceq_engine_rsqrt_table``
      - leading-one normalization, 48-entry seed table, one Newton step on a 16 x 23 product, five stages
    * - ``ceq_engine_factor``
-     - per-layer sequencer with a 24 x 17 multiplier for the square, gain factor, noise code and exponent
+     - per-layer sequencer with a 24 x 17 carry-save multiplier for the square, gain factor, noise code and exponent
    * - ``ceq_engine_pkg``
      - operation kinds, entry states, operation record, index functions, carry-save adder
 
@@ -160,11 +160,15 @@ Each unit issues at most one operation per cycle, in a fixed order, and waits wh
    * - pipeline
      - cycles
    * - issue to operand available (every store write)
-     - 5: operand fetch, two multiplier stages, accumulate or round, shift and saturate with the write
+     - 6: operand fetch, two multiplier stages, accumulate, shift, then rounding and saturation with the write
+   * - issue to a closed diagonal sum of A or a closed mu_l
+     - 5, because these are used before the shift
    * - closing product of D_j to the first scale by R_j
-     - 9: four to the closed sum, then normalization, seed, two multiplier stages and the Newton step
+     - 9: four to the closed sum, then the leading-one detection, the normalizing shift with the seed lookup, the carry-save product, its sum and the Newton step
    * - closing product of D_j to the closing product of another sum of column j
-     - 1, because q_j leaves the normalization stage unregistered and is stored in the cycle that the sum of D_j closes
+     - 2, because q_j is stored at stage 4 of D_j and a sum takes its result shift at stage 3
+   * - scale of V(0, l) to e_l
+     - 8, because the largest component of V trails the written results by two stages
    * - covariance RAM read to the word's first use
      - 2; a read waits until every unit has used the word three reads back, seen one cycle after its use
    * - gain mu_l to its reciprocal square root
@@ -178,7 +182,7 @@ The order of operations within a PRB follows.
 #. Unit x spends one issue slot on the loading after the last diagonal sum has closed, and s and t are known 2 cycles later. The 28 off-diagonal sums follow in column order, alternating between x and y, each reading its R_st word, and only their last product waits for s. Meanwhile the diagonal entries are loaded and normalized in place, one per cycle. The bank is released after the last word has been used.
 #. The Cholesky rows are 0 to 7 of L and 8 + l for Z(., l), and row i belongs to unit i mod 2. For column j each unit issues, in order, the first j - 1 products of D_j (if row j is its own), the scales of column j - 1 for its rows at and below j (row j first), the closing product of D_j, and then its N and M sums of column j. After column 7 the units scale Z(7, .) and form the mu sums.
 #. Back substitution runs from row 7 up, layers 0 and 2 on x, 1 and 3 on y. After scaling V(p, l) of its first layer, a unit issues the products of row p - 1 of that layer that do not need V(p, .), then scales its second layer, then closes both sums of row p - 1.
-#. The factor sequencer forms the reciprocal square root of mu_l, then S_l, F_l and NV_l as soon as mu_l has closed, and e_l once V(0, l) is written. The units then scale the weights of their layers, and the write port writes the three weight words and the side word.
+#. The factor sequencer forms the reciprocal square root of mu_l, then S_l, F_l and NV_l as soon as mu_l has closed, and e_l once the largest component of V(., l) is known. The units then scale the weights of their layers, and the write port writes the three weight words and the side word.
 
 The next PRB starts with its first read in the cycle after the side word is written, if its bank is ready. The function ``schedule`` of the model runs exactly this order and these latencies, and the RTL issues every operation in the cycle that the model gives it.
 
@@ -189,42 +193,49 @@ The next PRB starts with its first read in the cycle after the side word is writ
      - cycles per PRB
      - bank released at cycle
    * - 1
-     - 294
-     - 62
+     - 325
+     - 66
    * - 2
-     - 313
-     - 65
+     - 345
+     - 69
    * - 3
-     - 368
-     - 83
+     - 396
+     - 87
    * - 4
-     - 403
-     - 100
+     - 430
+     - 104
 
-At 4 layers a PRB needs 608 complex multiply-accumulates, 32 G scales, 12 sums without products and the loading step, and the units issue 319 (x) and 338 (y) operations in 403 cycles. The reads with the diagonal take 46 cycles, and the off-diagonal sums end at cycle 102, bound by 56 cycles of products on each unit. The Cholesky with Z and mu runs from cycle 107 to 281. The pivot chain of scale, square, pivot and reciprocal square root sets 14 cycles per column in the first columns, and the N and M sums set the later ones. Back substitution runs from cycle 276 to 373, latency-bound in its first rows, and the weights and writes end at cycle 402. A partition of 69 PRBs therefore needs 69 x 403 = 27,807 cycles of engine time at 4 layers. The weight latency counts from the offered end of the DMRS symbol, 12 x 273 = 3,276 cycles after its first beat, and the engine starts on its first PRB a few hundred cycles after that beat, so the last weight of the slot is written about 24,800 cycles after the offered end, against the limit of 28,500.
+At 4 layers a PRB needs 608 complex multiply-accumulates, 32 G scales, 12 sums without products and the loading step, and the units issue 319 (x) and 338 (y) operations in 430 cycles. The reads with the diagonal take 50 cycles, and the off-diagonal sums end at cycle 106, bound by 56 cycles of products on each unit. The Cholesky with Z and mu runs from cycle 112 to 295. The pivot chain of scale, square, pivot and reciprocal square root sets 15 cycles per column in the first columns, and the N and M sums set the later ones. Back substitution runs from cycle 291 to 397, latency-bound in its first rows, and the weights and writes end at cycle 429. A partition of 69 PRBs therefore needs 69 x 430 = 29,670 cycles of engine time at 4 layers. The weight latency counts from the offered end of the DMRS symbol, 12 x 273 = 3,276 cycles after its first beat, and the engine starts on its first PRB a few hundred cycles after that beat, so the last weight of the slot is written about 26,700 cycles after the offered end, against the limit of 28,500.
 
 Size
 ----
 
-Yosys with abc, mapped to the ASAP7 RVT SS cells without a timing target, gives an estimate of 62,727 cells (7,084 um2), of which 6,550 are flip-flops and 68 are clock gates. Separate runs of the same flow on each module split it as follows, and the rest is the working store with its multiplexers and the PRB control.
+Yosys with the Kogge-Stone carry map, and abc with the speed script of the flow at a 1250 ps target, mapped to the ASAP7 RVT SS cells, gives 81,626 cells (10,218 um2), of which 7,237 are flip-flops and 68 are clock gates. Separate runs of the same flow on each module split it as follows, and the rest is the working store with its multiplexers and the PRB control.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - cells
-   * - two units, of which 15,008 in the complex multipliers
-     - 22,380
+   * - two units
+     - 29,846
    * - two issue sequencers
-     - 3,266
+     - 4,920
    * - factor sequencer and multiplier
-     - 4,235
+     - 5,005
    * - reciprocal square root
-     - 2,626
+     - 3,013
    * - working store, operand multiplexers, loading, normalization and control
-     - 30,220
+     - 38,842
 
 Two choices keep the size down, the split of the store by parity described above and the multiplier. Each real product is a radix-4 Booth array whose carry-save result is registered, so a product needs 9 rows instead of 18 and no carry-propagate adder of its own. Each complex sum then reduces its two carry-save products in two more carry-save levels and one adder.
+
+Timing
+------
+
+The pipeline is cut for 1.25 ns at the SS corner. A unit chooses the starting value of a sum at stage 2 and its result shift at stage 3, shifts at stage 4 and rounds and saturates at stage 5, with the check whether the shifted value fits 26 bits registered in between. The carry of a subtracted product enters the accumulate adder directly, and the multiplier negates the imaginary part of a weight. Each issue sequencer decodes its next operation while the current one waits, so that an issue is only a readiness check on registered indices and operands are fetched from registered indices. The diagonal normalization takes three cycles (loading, shift, rounding), and the largest component of V two (magnitudes, then three comparisons in parallel). The reciprocal square root registers the clamped value with its leading-one count before the normalizing shift, and it and the factor sequencer reduce their products in carry-save form, one row per bit, before a single adder.
+
+OpenSTA on the netlist of the flow above, with a 1250 ps clock, a late derate of 1.05, ideal clocks and no wires, reports a worst setup slack of -226 ps at 246 failing endpoints. The worst paths are the next-operation decode of the issue sequencers (28 cells), the complex sums in the multipliers, whose subtraction flag abc drives through a chain of buffers, and the accumulate adders.
 
 Ports and handshakes
 --------------------
@@ -289,7 +300,7 @@ Layers at and above the layer count are neither read nor computed, and their wei
 Verification
 ------------
 
-The RTL was compared with the model in a unit testbench on Verilator, which checks every weight word, side word, address and mask, ``eng_tag``, ``eng_done`` and ``wt_done``, the rule for the first write, and the cycles between PRB starts against ``schedule``. The same testbench ran 30 PRBs on Icarus Verilog.
+The RTL was compared with the model in a unit testbench on Verilator, which checks every weight word, side word, address and mask, ``eng_tag``, ``eng_done`` and ``wt_done``, the rule for the first write, and the cycles between PRB starts against ``schedule``. The same testbench also ran on the netlist that Yosys writes after ``proc``, and 30 PRBs on Icarus Verilog.
 
 .. list-table::
    :header-rows: 1
@@ -297,17 +308,20 @@ The RTL was compared with the model in a unit testbench on Verilator, which chec
    * - run
      - PRBs
      - result
-   * - random channels at 1 to 4 layers, SNR from -5 to 40 dB, with and without an interferer, random BETA, and the zero, noise-free, full-scale, random and tiny banks, with the loading set by the smallest noise term in 424 PRBs, by the floor in 126 and by both in 50
-     - 600
+   * - random channels at 1 to 4 layers (196, 246, 227 and 231 PRBs), SNR from -5 to 40 dB, with and without an interferer, random BETA, and the zero, noise-free, full-scale, random and tiny banks
+     - 900
      - bit-exact, every PRB in exactly its scheduled cycles
    * - the same with banks arriving at random times
-     - 600
+     - 900
      - bit-exact
    * - the same with random ``lanes_busy`` and ``lanes_tag``
-     - 600
+     - 900
      - bit-exact, no first write against the lanes' slot
+   * - the three runs above on the Yosys netlist
+     - 2,700
+     - bit-exact, cycles as scheduled
    * - Icarus Verilog, four-state
      - 30
      - bit-exact, cycles as scheduled
 
-The complex multiplier was also checked alone against the exact complex product, over 2,000,000 random operand pairs with both conjugation settings and with the extreme values of both operands mixed in. Every product was exact.
+The complex multiplier was also checked alone against the exact complex product, over 2,000,000 random operand pairs with both conjugation settings, a quarter of them with the negated imaginary part of a weight scale (b real), and with the extreme values of both operands mixed in. Every product was exact.

@@ -187,7 +187,10 @@ def ram_words(weights, exponents, nv_codes):
     return words, side
 
 
-WRITE_DELAY = 5
+WRITE_DELAY = 6
+RAW_DELAY = 5
+SHIFT_DELAY = 2
+PEAK_DELAY = 8
 PIVOT_DELAY = 9
 ROOT_DELAY = 5
 POST_DELAY = 4
@@ -232,7 +235,7 @@ def operations(layers):
             for l in range(layers):
                 last = l == layers - 1
                 needs = [f"g{i}.{l}"] + ([f"word r{i}.{i}"] if l == 0 else [])
-                ops.append((units[i & 1], f"sum a{i}.{i}", needs, f"a{i}.{i}" if last else None, WRITE_DELAY if last else 0))
+                ops.append((units[i & 1], f"sum a{i}.{i}", needs, f"a{i}.{i}" if last else None, RAW_DELAY if last else 0))
     ops.append(("x", "loading", [f"a{i}.{i}" for i in range(PORTS)], "shift", 2))
 
     # lower triangle of A, alternating between the units
@@ -275,7 +278,7 @@ def operations(layers):
             if j < PORTS and j in mine:
                 needs = product(j, j, j - 1) if j > 0 else []
                 ops.append((unit, f"sum d{j}", needs + (start if j == 0 else []), f"r{j}", PIVOT_DELAY))
-                ops.append((unit, f"pivot {j}", [], f"q{j}", 1))
+                ops.append((unit, f"pivot {j}", [], f"q{j}", SHIFT_DELAY))
             for i in mine:
                 if j < PORTS and i > j:
                     for k in range(j):
@@ -287,7 +290,7 @@ def operations(layers):
                 if j == PORTS and i >= PORTS:
                     for k in range(PORTS):
                         last = k == PORTS - 1
-                        ops.append((unit, f"sum mu{i - PORTS}", [f"z{k}.{i - PORTS}"], f"mu{i - PORTS}" if last else None, WRITE_DELAY if last else 0))
+                        ops.append((unit, f"sum mu{i - PORTS}", [f"z{k}.{i - PORTS}"], f"mu{i - PORTS}" if last else None, RAW_DELAY if last else 0))
 
     # back substitution, layer l on unit l mod 2; each scale is followed by the next row's
     # ready products, so the multiplier works while the scaled value is written
@@ -303,6 +306,8 @@ def operations(layers):
         for p in reversed(range(PORTS)):
             for n, l in enumerate(mine):
                 ops.append((unit, f"scale v{p}.{l}", [f"u{p}.{l}", f"r{p}"], f"v{p}.{l}", WRITE_DELAY))
+                if p == 0:
+                    ops.append((unit, f"peak {l}", [], f"peak{l}", PEAK_DELAY))
                 if p > 0 and n == 0:
                     for k in reversed(range(p + 1, PORTS)):
                         term(unit, p - 1, l, k)
@@ -318,7 +323,7 @@ def operations(layers):
         ops.append(("post", f"factor {l}", [f"square{l}"], f"factor{l}", POST_DELAY))
         ops.append(("post", f"noise {l}", [f"square{l}"], f"noise{l}", POST_DELAY + 1))
     for l in range(layers):
-        ops.append(("post", f"exponent {l}", [f"factor{l}", f"v0.{l}"], f"exponent{l}", POST_DELAY + 1))
+        ops.append(("post", f"exponent {l}", [f"factor{l}", f"peak{l}"], f"exponent{l}", POST_DELAY + 1))
     for unit in units:
         for l in range(layers):
             if l & 1 == units.index(unit):
@@ -355,7 +360,7 @@ def schedule(layers, table=False):
                 ready[makes] = cycle + delay
 
             # markers belong to the operation before them
-            while heads[unit] < len(queue) and queue[heads[unit]][1].startswith(("pivot", "take")):
+            while heads[unit] < len(queue) and queue[heads[unit]][1].startswith(("pivot", "take", "peak")):
                 _, _, _, makes, delay = queue[heads[unit]]
                 heads[unit] += 1
                 ready[makes] = cycle + delay

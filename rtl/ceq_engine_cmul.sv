@@ -7,6 +7,7 @@ module ceq_engine_cmul
   input  logic signed [17:0] b_re,
   input  logic signed [17:0] b_im,
   input  logic               conj_b,
+  input  logic               negate_im,
   output logic signed [42:0] p_re,
   output logic signed [42:0] p_im
 );
@@ -70,6 +71,7 @@ module ceq_engine_cmul
   logic [42:0] im_re_sum_1;
   logic [42:0] im_re_carry_1;
   logic        conj_1;
+  logic        negate_1;
 
   always_ff @(posedge clk) begin
     {re_re_carry_1, re_re_sum_1} <= product(a_re, b_re);
@@ -77,6 +79,7 @@ module ceq_engine_cmul
     {re_im_carry_1, re_im_sum_1} <= product(a_re, b_im);
     {im_re_carry_1, im_re_sum_1} <= product(a_im, b_re);
     conj_1 <= conj_b;
+    negate_1 <= negate_im;
   end
 
   // stage two: x + y or x - y of two carry-save values; a subtraction inverts both rows of y
@@ -99,9 +102,20 @@ module ceq_engine_cmul
     return second_sum + second_carry;
   endfunction
 
+  // with a real b, a_re b_im is zero and the negated imaginary part is a_re b_im - a_im b_re
+  logic [42:0] imag_x_sum;
+  logic [42:0] imag_x_carry;
+  logic [42:0] imag_y_sum;
+  logic [42:0] imag_y_carry;
+
+  assign imag_x_sum = negate_1 ? re_im_sum_1 : im_re_sum_1;
+  assign imag_x_carry = negate_1 ? re_im_carry_1 : im_re_carry_1;
+  assign imag_y_sum = negate_1 ? im_re_sum_1 : re_im_sum_1;
+  assign imag_y_carry = negate_1 ? im_re_carry_1 : re_im_carry_1;
+
   always_ff @(posedge clk) begin
     p_re <= combine(re_re_sum_1, re_re_carry_1, im_im_sum_1, im_im_carry_1, !conj_1);
-    p_im <= combine(im_re_sum_1, im_re_carry_1, re_im_sum_1, re_im_carry_1, conj_1);
+    p_im <= combine(imag_x_sum, imag_x_carry, imag_y_sum, imag_y_carry, conj_1 || negate_1);
   end
 
 endmodule

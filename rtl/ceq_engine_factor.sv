@@ -1,4 +1,6 @@
-module ceq_engine_factor (
+module ceq_engine_factor
+  import ceq_engine_pkg::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start,
@@ -168,24 +170,63 @@ module ceq_engine_factor (
     end
   end
 
-  // two-stage product
-  logic [32:0] low_2;
-  logic [31:0] high_2;
+  // two-stage product, one row per bit of b reduced to a carry row and a sum row in six
+  // carry-save levels, then added
+  function automatic logic [85:0] product_rows(input logic [23:0] a, input logic [16:0] b);
+    logic [42:0] rows [17];
+    logic [42:0] level_1 [12];
+    logic [42:0] level_2 [8];
+    logic [42:0] level_3 [6];
+    logic [42:0] level_4 [4];
+    logic [42:0] level_5 [3];
+
+    for (int i = 0; i < 17; i++) begin
+      rows[i] = b[i] ? 43'(a) << i : '0;
+    end
+
+    for (int g = 0; g < 5; g++) begin
+      {level_1[2 * g], level_1[2 * g + 1]} = compress(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+    end
+    level_1[10] = rows[15];
+    level_1[11] = rows[16];
+
+    for (int g = 0; g < 4; g++) begin
+      {level_2[2 * g], level_2[2 * g + 1]} = compress(level_1[3 * g], level_1[3 * g + 1], level_1[3 * g + 2]);
+    end
+
+    for (int g = 0; g < 2; g++) begin
+      {level_3[2 * g], level_3[2 * g + 1]} = compress(level_2[3 * g], level_2[3 * g + 1], level_2[3 * g + 2]);
+    end
+    level_3[4] = level_2[6];
+    level_3[5] = level_2[7];
+
+    for (int g = 0; g < 2; g++) begin
+      {level_4[2 * g], level_4[2 * g + 1]} = compress(level_3[3 * g], level_3[3 * g + 1], level_3[3 * g + 2]);
+    end
+
+    {level_5[0], level_5[1]} = compress(level_4[0], level_4[1], level_4[2]);
+    level_5[2] = level_4[3];
+
+    return compress(level_5[0], level_5[1], level_5[2]);
+  endfunction
+
+  logic [42:0] carry_2;
+  logic [42:0] sum_2;
   logic [40:0] product_3;
 
   always_ff @(posedge clk) begin
-    low_2 <= a_1 * b_1[8:0];
-    high_2 <= a_1 * b_1[16:9];
+    {carry_2, sum_2} <= product_rows(a_1, b_1);
   end
 
   always_ff @(posedge clk) begin
-    product_3 <= (41'(high_2) << 9) + 41'(low_2);
+    product_3 <= 41'(carry_2 + sum_2);
   end
 
   // results
-  logic [31:0] variance_4;
-  logic [5:0]  size_4;
-  logic [5:0]  size;
+  logic [31:0]       variance_4;
+  logic [5:0]        size_4;
+  logic [5:0]        size;
+  logic signed [7:0] target_4;
 
   always_comb begin
     size = 6'd0;
@@ -205,13 +246,14 @@ module ceq_engine_factor (
     end
     variance_4 <= 32'(product_3 >> (6'd21 - 6'(2 * shift_of[layer_3])));
     size_4 <= size;
+    target_4 <= 8'sd37 + 8'(half_shift) - 8'(2 * shift_of[layer_3]);
   end
 
   // exponent e = clamp(37 + t - 2q - size, 0, 15), weight shift 26 + t - 2q - e
   logic signed [7:0] wanted;
   logic [3:0]        chosen;
 
-  assign wanted = 8'sd37 + 8'(half_shift) - 8'(2 * shift_of[layer_4]) - 8'(size_4);
+  assign wanted = target_4 - 8'(size_4);
   assign chosen = (wanted < 8'sd0) ? 4'd0 : (wanted > 8'sd15) ? 4'd15 : 4'(wanted);
 
   // noise code: largest code not above the variance (16 fraction bits)
@@ -243,7 +285,7 @@ module ceq_engine_factor (
     end
     if (valid_4 && step_4 == F_EXPONENT) begin
       exponent[layer_4] <= chosen;
-      weight_shift[layer_4] <= 7'(8'sd26 + 8'(half_shift) - 8'(2 * shift_of[layer_4]) - 8'(chosen));
+      weight_shift[layer_4] <= 7'(target_4 - 8'sd11 - 8'(chosen));
     end
   end
 

@@ -7,6 +7,7 @@ module ceq_engine_issue
   input  logic       rst_n,
   input  logic       start,
   input  logic [1:0] layers_m1,
+  input  logic [1:0] start_layers_m1,
 
   // operand state
   input  z_state_t   z_state [32],
@@ -54,7 +55,6 @@ module ceq_engine_issue
   cursor_t    cursor;
   cursor_t    next;
   logic [2:0] layers;
-  logic [1:0] words;
   logic [3:0] last_row;
   logic [1:0] layer_a;
   logic [1:0] layer_b;
@@ -62,7 +62,6 @@ module ceq_engine_issue
   logic       has_b;
 
   assign layers = 3'(layers_m1) + 3'd1;
-  assign words = layers_m1[1] ? 2'd2 : 2'd1;
   assign last_row = 4'd7 + 4'(layers);
   assign layer_a = {1'b0, UNIT};
   assign layer_b = {1'b1, UNIT};
@@ -86,17 +85,17 @@ module ceq_engine_issue
   endfunction
 
   // channel words, diagonal sums one port behind
-  function automatic logic front_valid(input logic [3:0] p, input logic [1:0] s);
+  function automatic logic front_valid(input logic [3:0] p, input logic [1:0] s, input logic a_used, input logic b_used);
     logic valid;
     case (s)
-      2'd0: valid = (p <= 4'd7) && has_a;
-      2'd1: valid = (p <= 4'd7) && has_b;
+      2'd0: valid = (p <= 4'd7) && a_used;
+      2'd1: valid = (p <= 4'd7) && b_used;
       default: valid = (p >= 4'd1) && (p <= 4'd8) && (p[0] != UNIT);
     endcase
     return valid;
   endfunction
 
-  function automatic cursor_t front_seek(input logic [3:0] p, input logic [1:0] s);
+  function automatic cursor_t front_seek(input logic [3:0] p, input logic [1:0] s, input logic a_used, input logic b_used);
     cursor_t    found;
     logic [5:0] position;
     logic [3:0] port;
@@ -116,7 +115,7 @@ module ceq_engine_issue
       position = 6'(p) * 6'd3 + 6'(s) + 6'(n);
       port = 4'(position / 6'd3);
       slot = 2'(position % 6'd3);
-      if (!done && port <= 4'd8 && front_valid(port, slot)) begin
+      if (!done && port <= 4'd8 && front_valid(port, slot, a_used, b_used)) begin
         found = '0;
         found.phase = PH_FRONT;
         found.p = port;
@@ -229,16 +228,8 @@ module ceq_engine_issue
     return found;
   endfunction
 
-  // operation at the cursor
+  // readiness of the decoded operation
   logic ready;
-
-  function automatic logic z_at_least(input logic [3:0] p, input logic [1:0] l, input z_state_t state);
-    return z_state[channel_index(p, l)] >= state;
-  endfunction
-
-  function automatic logic l_is(input logic [3:0] i, input logic [3:0] j, input l_state_t state);
-    return l_state[lower_index(i, j)] >= state;
-  endfunction
 
   logic all_a;
   logic [3:0] layer_rows_z;
@@ -262,219 +253,283 @@ module ceq_engine_issue
   end
 
   logic [3:0] j;
-  logic [3:0] row;
-  logic [1:0] row_layer;
-  logic [5:0] number;
-  logic [1:0] back_layer;
 
   assign j = cursor.p;
-  assign row = cursor.r;
-  assign row_layer = 2'(cursor.r - 4'd8);
-  assign back_layer = (cursor.step == B_FIRST_B || cursor.step == B_SCALE_B || cursor.step == B_SUM_B) ? layer_b : layer_a;
 
-  always_comb begin
-    op = '0;
-    ready = 1'b0;
-    number = '0;
-    case (cursor.phase)
+  // operation at a cursor, decoded one cycle ahead of its issue
+  typedef struct packed {
+    phase_t     phase;
+    logic [2:0] step;
+    logic [5:0] number;
+    op_t        op;
+  } decoded_t;
+
+  function automatic decoded_t decode(input cursor_t c, input logic [1:0] lm1);
+    decoded_t   d;
+    logic [1:0] lw;
+    logic [3:0] cj;
+    logic [3:0] crow;
+    logic [1:0] crow_layer;
+    logic [1:0] cback;
+    lw = lm1[1] ? 2'd2 : 2'd1;
+    cj = c.p;
+    crow = c.r;
+    crow_layer = 2'(c.r - 4'd8);
+    cback = (c.step == B_FIRST_B || c.step == B_SCALE_B || c.step == B_SUM_B) ? layer_b : layer_a;
+    d = '0;
+    d.phase = c.phase;
+    d.step = c.step;
+    case (c.phase)
       PH_FRONT: begin
-        if (cursor.step[1]) begin
-          op.kind = OP_DIAGONAL;
-          op.product = 1'b1;
-          op.first = cursor.k == 4'd0;
-          op.last = cursor.k == 4'(layers_m1);
-          op.a_from_z = 1'b1;
-          op.a_index = channel_index(cursor.p - 4'd1, cursor.k[1:0]);
-          op.b_from_z = 1'b1;
-          op.b_index = op.a_index;
-          op.b_conj = 1'b1;
-          op.row = cursor.p - 4'd1;
-          op.layer = cursor.k[1:0];
-          ready = z_at_least(cursor.p - 4'd1, cursor.k[1:0], Z_G) && (!op.first || r_diagonal_valid[3'(cursor.p - 4'd1)]);
+        if (c.step[1]) begin
+          d.op.kind = OP_DIAGONAL;
+          d.op.product = 1'b1;
+          d.op.first = c.k == 4'd0;
+          d.op.last = c.k == 4'(lm1);
+          d.op.a_from_z = 1'b1;
+          d.op.a_index = channel_index(c.p - 4'd1, c.k[1:0]);
+          d.op.b_from_z = 1'b1;
+          d.op.b_index = d.op.a_index;
+          d.op.b_conj = 1'b1;
+          d.op.row = c.p - 4'd1;
+          d.op.layer = c.k[1:0];
         end else begin
-          number = h_read(cursor.p, cursor.step[1:0], words);
-          op.kind = OP_G_SCALE;
-          op.product = 1'b1;
-          op.first = 1'b1;
-          op.last = 1'b1;
-          op.a_from_word = 1'b1;
-          op.b_scalar = 1'b1;
-          op.word_entry = entry_of(number);
-          op.word_half = UNIT;
-          op.take = 1'b1;
-          op.row = cursor.p;
-          op.layer = {cursor.step[0], UNIT};
-          ready = word_number[entry_of(number)] == number;
+          d.number = h_read(c.p, c.step[1:0], lw);
+          d.op.kind = OP_G_SCALE;
+          d.op.product = 1'b1;
+          d.op.first = 1'b1;
+          d.op.last = 1'b1;
+          d.op.a_from_word = 1'b1;
+          d.op.b_scalar = 1'b1;
+          d.op.word_entry = entry_of(d.number);
+          d.op.word_half = UNIT;
+          d.op.take = 1'b1;
+          d.op.row = c.p;
+          d.op.layer = {c.step[0], UNIT};
         end
       end
 
       PH_LOADING: begin
-        op.kind = OP_LOADING;
-        ready = &a_diagonal_valid;
+        d.op.kind = OP_LOADING;
       end
 
       PH_GRAM: begin
-        number = 6'd8 * (6'd1 + 6'(words)) + 6'(cursor.e);
-        op.kind = OP_GRAM;
-        op.product = 1'b1;
-        op.first = cursor.k == 4'd0;
-        op.last = cursor.k == 4'(layers_m1);
-        op.a_from_z = 1'b1;
-        op.a_index = channel_index(cursor.r, cursor.k[1:0]);
-        op.b_from_z = 1'b1;
-        op.b_index = channel_index(cursor.p, cursor.k[1:0]);
-        op.b_conj = 1'b1;
-        op.word_entry = entry_of(number);
-        op.take = op.first;
-        op.row = cursor.r;
-        op.col = cursor.p;
-        op.layer = cursor.k[1:0];
-        ready = z_at_least(cursor.r, cursor.k[1:0], Z_G) && z_at_least(cursor.p, cursor.k[1:0], Z_G)
-          && (!op.first || word_number[entry_of(number)] == number) && (!op.last || shift_valid);
+        d.number = 6'd8 * (6'd1 + 6'(lw)) + 6'(c.e);
+        d.op.kind = OP_GRAM;
+        d.op.product = 1'b1;
+        d.op.first = c.k == 4'd0;
+        d.op.last = c.k == 4'(lm1);
+        d.op.a_from_z = 1'b1;
+        d.op.a_index = channel_index(c.r, c.k[1:0]);
+        d.op.b_from_z = 1'b1;
+        d.op.b_index = channel_index(c.p, c.k[1:0]);
+        d.op.b_conj = 1'b1;
+        d.op.word_entry = entry_of(d.number);
+        d.op.take = d.op.first;
+        d.op.row = c.r;
+        d.op.col = c.p;
+        d.op.layer = c.k[1:0];
       end
 
       PH_CHOLESKY: begin
-        op.col = j;
-        op.row = row;
-        op.layer = row_layer;
-        case (cursor.step[1:0])
+        d.op.col = cj;
+        d.op.row = crow;
+        d.op.layer = crow_layer;
+        case (c.step[1:0])
           2'd0: begin
-            op.kind = OP_PIVOT;
-            op.product = 1'b1;
-            op.first = cursor.k == 4'd0;
-            op.a_index = lower_index(j, cursor.k);
-            op.b_index = op.a_index;
-            op.b_conj = 1'b1;
-            op.row = j;
-            ready = l_is(j, cursor.k, L_L);
+            d.op.kind = OP_PIVOT;
+            d.op.product = 1'b1;
+            d.op.first = c.k == 4'd0;
+            d.op.a_index = lower_index(cj, c.k);
+            d.op.b_index = d.op.a_index;
+            d.op.b_conj = 1'b1;
+            d.op.row = cj;
           end
           2'd1: begin
-            op.col = j - 4'd1;
-            op.product = 1'b1;
-            op.first = 1'b1;
-            op.last = 1'b1;
-            op.b_scalar = 1'b1;
-            if (row <= 4'd7) begin
-              op.kind = OP_L_SCALE;
-              op.a_index = lower_index(row, j - 4'd1);
-              ready = l_is(row, j - 4'd1, L_N) && pivot_valid[3'(j - 4'd1)];
+            d.op.col = cj - 4'd1;
+            d.op.product = 1'b1;
+            d.op.first = 1'b1;
+            d.op.last = 1'b1;
+            d.op.b_scalar = 1'b1;
+            if (crow <= 4'd7) begin
+              d.op.kind = OP_L_SCALE;
+              d.op.a_index = lower_index(crow, cj - 4'd1);
             end else begin
-              op.kind = OP_Z_SCALE;
-              op.a_from_z = 1'b1;
-              op.a_index = channel_index(j - 4'd1, row_layer);
-              ready = z_at_least(j - 4'd1, row_layer, Z_M) && pivot_valid[3'(j - 4'd1)];
+              d.op.kind = OP_Z_SCALE;
+              d.op.a_from_z = 1'b1;
+              d.op.a_index = channel_index(cj - 4'd1, crow_layer);
             end
           end
           2'd2: begin
-            op.kind = OP_PIVOT;
-            op.row = j;
-            op.last = 1'b1;
-            if (j == 4'd0) begin
-              op.first = 1'b1;
-              ready = all_a;
+            d.op.kind = OP_PIVOT;
+            d.op.row = cj;
+            d.op.last = 1'b1;
+            if (cj == 4'd0) begin
+              d.op.first = 1'b1;
             end else begin
-              op.product = 1'b1;
-              op.first = j == 4'd1;
-              op.a_index = lower_index(j, j - 4'd1);
-              op.b_index = op.a_index;
-              op.b_conj = 1'b1;
-              ready = l_is(j, j - 4'd1, L_L);
+              d.op.product = 1'b1;
+              d.op.first = cj == 4'd1;
+              d.op.a_index = lower_index(cj, cj - 4'd1);
+              d.op.b_index = d.op.a_index;
+              d.op.b_conj = 1'b1;
             end
           end
           default: begin
-            if (j == 4'd8) begin
-              op.kind = OP_GAIN_SUM;
-              op.product = 1'b1;
-              op.first = cursor.k == 4'd0;
-              op.last = cursor.k == 4'd7;
-              op.a_from_z = 1'b1;
-              op.a_index = channel_index(cursor.k, row_layer);
-              op.b_from_z = 1'b1;
-              op.b_index = op.a_index;
-              op.b_conj = 1'b1;
-              ready = z_at_least(cursor.k, row_layer, Z_Z);
-            end else if (j == 4'd0) begin
-              if (row <= 4'd7) begin
-                op.kind = OP_LOWER_SUM;
+            if (cj == 4'd8) begin
+              d.op.kind = OP_GAIN_SUM;
+              d.op.product = 1'b1;
+              d.op.first = c.k == 4'd0;
+              d.op.last = c.k == 4'd7;
+              d.op.a_from_z = 1'b1;
+              d.op.a_index = channel_index(c.k, crow_layer);
+              d.op.b_from_z = 1'b1;
+              d.op.b_index = d.op.a_index;
+              d.op.b_conj = 1'b1;
+            end else if (cj == 4'd0) begin
+              if (crow <= 4'd7) begin
+                d.op.kind = OP_LOWER_SUM;
               end else begin
-                op.kind = OP_FORWARD_SUM;
+                d.op.kind = OP_FORWARD_SUM;
               end
-              op.first = 1'b1;
-              op.last = 1'b1;
-              ready = pivot_shift_valid[0] && all_a;
-            end else if (row <= 4'd7) begin
-              op.kind = OP_LOWER_SUM;
-              op.product = 1'b1;
-              op.first = cursor.k == 4'd0;
-              op.last = cursor.k == j - 4'd1;
-              op.a_index = lower_index(row, cursor.k);
-              op.b_index = lower_index(j, cursor.k);
-              op.b_conj = 1'b1;
-              ready = l_is(row, cursor.k, L_L) && l_is(j, cursor.k, L_L) && (!op.last || pivot_shift_valid[j[2:0]]);
+              d.op.first = 1'b1;
+              d.op.last = 1'b1;
+            end else if (crow <= 4'd7) begin
+              d.op.kind = OP_LOWER_SUM;
+              d.op.product = 1'b1;
+              d.op.first = c.k == 4'd0;
+              d.op.last = c.k == cj - 4'd1;
+              d.op.a_index = lower_index(crow, c.k);
+              d.op.b_index = lower_index(cj, c.k);
+              d.op.b_conj = 1'b1;
             end else begin
-              op.kind = OP_FORWARD_SUM;
-              op.product = 1'b1;
-              op.first = cursor.k == 4'd0;
-              op.last = cursor.k == j - 4'd1;
-              op.a_from_z = 1'b1;
-              op.a_index = channel_index(cursor.k, row_layer);
-              op.b_index = lower_index(j, cursor.k);
-              ready = z_at_least(cursor.k, row_layer, Z_Z) && l_is(j, cursor.k, L_L) && (!op.last || pivot_shift_valid[j[2:0]]);
+              d.op.kind = OP_FORWARD_SUM;
+              d.op.product = 1'b1;
+              d.op.first = c.k == 4'd0;
+              d.op.last = c.k == cj - 4'd1;
+              d.op.a_from_z = 1'b1;
+              d.op.a_index = channel_index(c.k, crow_layer);
+              d.op.b_index = lower_index(cj, c.k);
             end
           end
         endcase
       end
 
       PH_BACK: begin
-        op.layer = back_layer;
-        case (cursor.step)
+        d.op.layer = cback;
+        case (c.step)
           B_FIRST_A,
           B_FIRST_B: begin
-            op.kind = OP_BACK_SUM;
-            op.first = 1'b1;
-            op.last = 1'b1;
-            op.row = 4'd7;
-            ready = layer_rows_z[back_layer];
+            d.op.kind = OP_BACK_SUM;
+            d.op.first = 1'b1;
+            d.op.last = 1'b1;
+            d.op.row = 4'd7;
           end
           B_SCALE_A,
           B_SCALE_B: begin
-            op.kind = OP_V_SCALE;
-            op.product = 1'b1;
-            op.first = 1'b1;
-            op.last = 1'b1;
-            op.a_from_z = 1'b1;
-            op.a_index = channel_index(cursor.p, back_layer);
-            op.b_scalar = 1'b1;
-            op.row = cursor.p;
-            ready = z_at_least(cursor.p, back_layer, Z_P) && pivot_valid[cursor.p[2:0]];
+            d.op.kind = OP_V_SCALE;
+            d.op.product = 1'b1;
+            d.op.first = 1'b1;
+            d.op.last = 1'b1;
+            d.op.a_from_z = 1'b1;
+            d.op.a_index = channel_index(c.p, cback);
+            d.op.b_scalar = 1'b1;
+            d.op.row = c.p;
           end
           default: begin
-            op.kind = OP_BACK_SUM;
-            op.product = 1'b1;
-            op.first = cursor.k == 4'd7;
-            op.last = cursor.k == cursor.p;
-            op.a_from_z = 1'b1;
-            op.a_index = channel_index(cursor.k, back_layer);
-            op.b_index = lower_index(cursor.k, cursor.p - 4'd1);
-            op.b_conj = 1'b1;
-            op.row = cursor.p - 4'd1;
-            ready = l_is(cursor.k, cursor.p - 4'd1, L_L) && z_at_least(cursor.k, back_layer, Z_V)
-              && (!op.first || z_at_least(cursor.p - 4'd1, back_layer, Z_Z));
+            d.op.kind = OP_BACK_SUM;
+            d.op.product = 1'b1;
+            d.op.first = c.k == 4'd7;
+            d.op.last = c.k == c.p;
+            d.op.a_from_z = 1'b1;
+            d.op.a_index = channel_index(c.k, cback);
+            d.op.b_index = lower_index(c.k, c.p - 4'd1);
+            d.op.b_conj = 1'b1;
+            d.op.row = c.p - 4'd1;
           end
         endcase
       end
 
       PH_FINAL: begin
-        op.kind = OP_W_SCALE;
-        op.product = 1'b1;
-        op.first = 1'b1;
-        op.last = 1'b1;
-        op.a_from_z = 1'b1;
-        op.layer = cursor.step[0] ? layer_b : layer_a;
-        op.a_index = channel_index(cursor.p, op.layer);
-        op.b_scalar = 1'b1;
-        op.row = cursor.p;
-        ready = z_at_least(cursor.p, op.layer, Z_V) && exponent_valid[op.layer];
+        d.op.kind = OP_W_SCALE;
+        d.op.product = 1'b1;
+        d.op.first = 1'b1;
+        d.op.last = 1'b1;
+        d.op.a_from_z = 1'b1;
+        d.op.layer = c.step[0] ? layer_b : layer_a;
+        d.op.a_index = channel_index(c.p, d.op.layer);
+        d.op.b_scalar = 1'b1;
+        d.op.row = c.p;
+      end
+
+      default: begin
+      end
+    endcase
+    return d;
+  endfunction
+
+  decoded_t decoded;
+  op_t      now;
+
+  assign now = decoded.op;
+
+  always_comb begin
+    ready = 1'b0;
+    case (decoded.phase)
+      PH_FRONT: begin
+        if (decoded.step[1]) begin
+          ready = z_state[now.a_index] >= Z_G && (!now.first || r_diagonal_valid[now.row[2:0]]);
+        end else begin
+          ready = word_number[now.word_entry] == decoded.number;
+        end
+      end
+
+      PH_LOADING: begin
+        ready = &a_diagonal_valid;
+      end
+
+      PH_GRAM: begin
+        ready = z_state[now.a_index] >= Z_G && z_state[now.b_index] >= Z_G
+          && (!now.first || word_number[now.word_entry] == decoded.number) && (!now.last || shift_valid);
+      end
+
+      PH_CHOLESKY: begin
+        case (decoded.step[1:0])
+          2'd0: ready = l_state[now.a_index] >= L_L;
+          2'd1: begin
+            if (now.kind == OP_L_SCALE) begin
+              ready = l_state[now.a_index] >= L_N && pivot_valid[now.col[2:0]];
+            end else begin
+              ready = z_state[now.a_index] >= Z_M && pivot_valid[now.col[2:0]];
+            end
+          end
+          2'd2: ready = now.product ? l_state[now.a_index] >= L_L : all_a;
+          default: begin
+            if (now.kind == OP_GAIN_SUM) begin
+              ready = z_state[now.a_index] >= Z_Z;
+            end else if (!now.product) begin
+              ready = pivot_shift_valid[0] && all_a;
+            end else if (now.kind == OP_LOWER_SUM) begin
+              ready = l_state[now.a_index] >= L_L && l_state[now.b_index] >= L_L && (!now.last || pivot_shift_valid[now.col[2:0]]);
+            end else begin
+              ready = z_state[now.a_index] >= Z_Z && l_state[now.b_index] >= L_L && (!now.last || pivot_shift_valid[now.col[2:0]]);
+            end
+          end
+        endcase
+      end
+
+      PH_BACK: begin
+        case (decoded.step)
+          B_FIRST_A,
+          B_FIRST_B: ready = layer_rows_z[now.layer];
+          B_SCALE_A,
+          B_SCALE_B: ready = z_state[now.a_index] >= Z_P && pivot_valid[now.row[2:0]];
+          default: ready = l_state[now.b_index] >= L_L && z_state[now.a_index] >= Z_V
+            && (!now.first || z_state[channel_index(now.row, now.layer)] >= Z_Z);
+        endcase
+      end
+
+      PH_FINAL: begin
+        ready = z_state[now.a_index] >= Z_V && exponent_valid[now.layer];
       end
 
       default: begin
@@ -483,7 +538,8 @@ module ceq_engine_issue
     endcase
   end
 
-  assign issue = ready && (cursor.phase != PH_IDLE);
+  assign issue = ready && (decoded.phase != PH_IDLE);
+  assign op = now;
 
   // next operation
   always_comb begin
@@ -493,9 +549,9 @@ module ceq_engine_issue
         if (cursor.step[1] && cursor.k != 4'(layers_m1)) begin
           next.k = cursor.k + 4'd1;
         end else if (cursor.step == 3'd2) begin
-          next = front_seek(cursor.p + 4'd1, 2'd0);
+          next = front_seek(cursor.p + 4'd1, 2'd0, has_a, has_b);
         end else begin
-          next = front_seek(cursor.p, 2'(cursor.step) + 2'd1);
+          next = front_seek(cursor.p, 2'(cursor.step) + 2'd1, has_a, has_b);
         end
       end
 
@@ -591,13 +647,23 @@ module ceq_engine_issue
     endcase
   end
 
+  // the first cursor of a PRB uses the layer count of the starting bank
+  logic [2:0] start_layers;
+  cursor_t    first;
+
+  assign start_layers = 3'(start_layers_m1) + 3'd1;
+  assign first = front_seek(4'd0, 2'd0, 3'(layer_a) < start_layers, 3'(layer_b) < start_layers);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cursor <= '0;
+      decoded <= '0;
     end else if (start) begin
-      cursor <= front_seek(4'd0, 2'd0);
+      cursor <= first;
+      decoded <= decode(first, start_layers_m1);
     end else if (issue) begin
       cursor <= next;
+      decoded <= decode(next, layers_m1);
     end
   end
 

@@ -83,12 +83,22 @@ module ceq_weight_engine
     end
   end
 
-  // channel gain GK = rnd(BETA x 20066, 15)
+  // channel gain GK = rnd(BETA x 20066, 15), as one sum of the shifted BETA rows
+  logic [31:0] gain_sum;
   logic [16:0] gain;
+
+  always_comb begin
+    gain_sum = 32'd16384;
+    for (int n = 0; n < 15; n++) begin
+      if (GAIN[n]) begin
+        gain_sum = gain_sum + (32'(beta) << n);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (first_cycle) begin
-      gain <= 17'((32'(beta) * 32'(GAIN) + 32'd16384) >> 15);
+      gain <= 17'(gain_sum >> 15);
     end
   end
 
@@ -179,9 +189,12 @@ module ceq_weight_engine
   // units and their operations
   op_t [1:0]          op;
   logic [1:0]         issue;
+  op_t [1:0]          op_2;
   op_t [1:0]          op_3;
   op_t [1:0]          op_4;
+  op_t [1:0]          op_5;
   logic [1:0]         valid_4;
+  logic [1:0]         valid_5;
   logic signed [47:0] bias_re [2];
   logic signed [47:0] bias_im [2];
   logic signed [6:0]  result_shift [2];
@@ -241,6 +254,7 @@ module ceq_weight_engine
   logic signed [31:0] least;
   logic signed [39:0] least_loading;
   logic [39:0]        largest_diagonal;
+  logic [39:0]        loading_choice;
   logic [39:0]        loading;
   logic               loading_go;
   logic               shift_valid;
@@ -254,7 +268,7 @@ module ceq_weight_engine
 
   assign loading_go = issue[0] && op[0].kind == OP_LOADING;
   assign least_loading = (40'(least) * 40'(LOAD)) <<< 6;
-  assign loaded = largest_diagonal + loading;
+  assign loading_choice = (least_loading > $signed(largest_diagonal >> LOAD_FLOOR)) ? least_loading : largest_diagonal >> LOAD_FLOOR;
 
   always_comb begin
     loaded_size = 6'd0;
@@ -282,7 +296,8 @@ module ceq_weight_engine
 
   always_ff @(posedge clk) begin
     if (loading_go) begin
-      loading <= (least_loading > $signed(largest_diagonal >> LOAD_FLOOR)) ? least_loading : largest_diagonal >> LOAD_FLOOR;
+      loading <= loading_choice;
+      loaded <= largest_diagonal + loading_choice;
     end
     if (shift_go) begin
       shift <= 7'(loaded_size) - 7'sd16 + 7'(loaded_size[0]);
@@ -309,20 +324,48 @@ module ceq_weight_engine
     end
   end
 
-  // an entry holds R_st(i, i) << 6, then A(i, i), then the loaded and normalized A_n(i, i)
-  logic signed [64:0] normalized_wide;
+  // an entry holds R_st(i, i) << 6, then A(i, i), then the loaded and normalized A_n(i, i).
+  // The loading, the shift and the rounding take one cycle each, and the rounded value needs
+  // only the low 41 bits of the shifted one.
+  logic               loaded_valid;
+  logic [2:0]         loaded_index;
+  logic signed [39:0] loaded_entry;
+  logic [5:0]         normalize_offset;
+  logic               shifted_valid;
+  logic [2:0]         shifted_index;
+  logic [40:0]        shifted_entry;
+  logic signed [64:0] shifted_wide;
   logic signed [39:0] normalized;
   logic [7:0]         diagonal_write;
   logic signed [39:0] diagonal_data [8];
 
-  assign normalized_wide = ((65'($signed({diagonal[normalize_count[2:0]] + $signed(loading), 17'b0})) >>> 6'(shift + 7'sd16)) + 65'sd1) >>> 1;
-  assign normalized = 40'(normalized_wide);
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      loaded_valid <= 1'b0;
+      shifted_valid <= 1'b0;
+    end else begin
+      loaded_valid <= normalizing;
+      shifted_valid <= loaded_valid;
+    end
+  end
+
+  assign shifted_wide = 65'($signed({loaded_entry, 17'b0})) >>> normalize_offset;
+
+  always_ff @(posedge clk) begin
+    loaded_index <= normalize_count[2:0];
+    loaded_entry <= diagonal[normalize_count[2:0]] + $signed(loading);
+    normalize_offset <= 6'(shift + 7'sd16);
+    shifted_index <= loaded_index;
+    shifted_entry <= shifted_wide[40:0];
+  end
+
+  assign normalized = 40'((shifted_entry + 41'd1) >> 1);
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       diagonal_write[i] = 1'b0;
       diagonal_data[i] = normalized;
-      if (normalizing && normalize_count[2:0] == 3'(i)) begin
+      if (shifted_valid && shifted_index == 3'(i)) begin
         diagonal_write[i] = 1'b1;
       end
       if (arrive && arrive_diagonal && arrive_port == 3'(i)) begin
@@ -392,25 +435,25 @@ module ceq_weight_engine
   always_comb begin
     for (int u = 0; u < 2; u++) begin
       z_hit[u] = 1'b0;
-      z_target[u] = channel_index(op_4[u].row, op_4[u].layer);
+      z_target[u] = channel_index(op_5[u].row, op_5[u].layer);
       z_next[u] = Z_EMPTY;
       l_hit[u] = 1'b0;
-      l_target[u] = lower_index(op_4[u].row, op_4[u].col);
+      l_target[u] = lower_index(op_5[u].row, op_5[u].col);
       l_next[u] = L_EMPTY;
-      if (valid_4[u] && op_4[u].last) begin
-        case (op_4[u].kind)
+      if (valid_5[u] && op_5[u].last) begin
+        case (op_5[u].kind)
           OP_G_SCALE: begin
             z_hit[u] = 1'b1;
             z_next[u] = Z_G;
           end
           OP_FORWARD_SUM: begin
             z_hit[u] = 1'b1;
-            z_target[u] = channel_index(op_4[u].col, op_4[u].layer);
+            z_target[u] = channel_index(op_5[u].col, op_5[u].layer);
             z_next[u] = Z_M;
           end
           OP_Z_SCALE: begin
             z_hit[u] = 1'b1;
-            z_target[u] = channel_index(op_4[u].col, op_4[u].layer);
+            z_target[u] = channel_index(op_5[u].col, op_5[u].layer);
             z_next[u] = Z_Z;
           end
           OP_BACK_SUM: begin
@@ -527,8 +570,9 @@ module ceq_weight_engine
   end
 
   // pivots
-  // q_j counts as ready once the closing product of D_j has issued, because its normalization
-  // ends before any other sum of the column closes
+  // q_j counts as ready one cycle after the closing product of D_j has issued, because it is
+  // stored before any other sum of the column takes its result shift at stage 3
+  logic [7:0]  pivot_closing;
   logic [7:0]  pivot_shift_valid;
   logic [7:0]  pivot_valid;
   logic [3:0]  pivot_shift [8];
@@ -584,21 +628,24 @@ module ceq_weight_engine
 
   always_ff @(posedge clk) begin
     if (start) begin
+      pivot_closing <= '0;
       pivot_shift_valid <= '0;
       pivot_valid <= '0;
     end else begin
+      pivot_closing <= '0;
       for (int u = 0; u < 2; u++) begin
         if (issue[u] && op[u].kind == OP_PIVOT && op[u].last) begin
-          pivot_shift_valid[op[u].row[2:0]] <= 1'b1;
+          pivot_closing[op[u].row[2:0]] <= 1'b1;
         end
       end
+      pivot_shift_valid <= pivot_shift_valid | pivot_closing;
       if (root_valid && !root_tag[3]) begin
         pivot_valid[root_tag[2:0]] <= 1'b1;
       end
     end
   end
 
-  // gains and largest components of V
+  // gains
   logic [31:0] mu [4];
   logic [3:0]  mu_valid;
   logic [23:0] largest [4];
@@ -622,34 +669,76 @@ module ceq_weight_engine
     return value[23] ? 24'(-value) : 24'(value);
   endfunction
 
-  logic [23:0] component [2];
-
-  always_comb begin
-    for (int u = 0; u < 2; u++) begin
-      component[u] = (magnitude(result_re[u]) > magnitude(result_im[u])) ? magnitude(result_re[u]) : magnitude(result_im[u]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (start) begin
       mu_valid <= '0;
-      for (int l = 0; l < 4; l++) begin
-        largest[l] <= '0;
-      end
     end else begin
       for (int u = 0; u < 2; u++) begin
         if (valid_4[u] && op_4[u].kind == OP_GAIN_SUM && op_4[u].last) begin
           mu_valid[op_4[u].layer] <= 1'b1;
         end
-        if (valid_4[u] && op_4[u].kind == OP_V_SCALE && component[u] > largest[op_4[u].layer]) begin
-          largest[op_4[u].layer] <= component[u];
-        end
       end
     end
   end
 
-  for (genvar l = 0; l < 4; l++) begin : g_last_row
-    assign last_row_valid[l] = z_state[l] >= Z_V;
+  // the largest component of V trails the results by two stages, and so does the last row's
+  // state that lets the exponent read it
+  logic [1:0]         peak_valid_6;
+  logic [1:0]         peak_layer_6 [2];
+  logic signed [23:0] peak_re_6 [2];
+  logic signed [23:0] peak_im_6 [2];
+  logic [1:0]         peak_valid_7;
+  logic [1:0]         peak_layer_7 [2];
+  logic [23:0]        peak_re_7 [2];
+  logic [23:0]        peak_im_7 [2];
+  logic [3:0]         last_row_6;
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 2; u++) begin
+      peak_layer_6[u] <= op_5[u].layer;
+      peak_re_6[u] <= result_re[u];
+      peak_im_6[u] <= result_im[u];
+      peak_layer_7[u] <= peak_layer_6[u];
+      peak_re_7[u] <= magnitude(peak_re_6[u]);
+      peak_im_7[u] <= magnitude(peak_im_6[u]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      peak_valid_6 <= '0;
+      peak_valid_7 <= '0;
+      last_row_6 <= '0;
+      last_row_valid <= '0;
+    end else begin
+      for (int u = 0; u < 2; u++) begin
+        peak_valid_6[u] <= valid_5[u] && op_5[u].kind == OP_V_SCALE;
+        peak_valid_7[u] <= peak_valid_6[u];
+      end
+      for (int l = 0; l < 4; l++) begin
+        last_row_6[l] <= z_state[l] >= Z_V;
+      end
+      last_row_valid <= last_row_6;
+    end
+  end
+
+  // the three comparisons of the larger component with the running largest run in parallel
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int l = 0; l < 4; l++) begin
+        largest[l] <= '0;
+      end
+    end else begin
+      for (int u = 0; u < 2; u++) begin
+        if (peak_valid_7[u]) begin
+          if (peak_re_7[u] > largest[peak_layer_7[u]] && peak_re_7[u] >= peak_im_7[u]) begin
+            largest[peak_layer_7[u]] <= peak_re_7[u];
+          end else if (peak_im_7[u] > largest[peak_layer_7[u]] && peak_im_7[u] > peak_re_7[u]) begin
+            largest[peak_layer_7[u]] <= peak_im_7[u];
+          end
+        end
+      end
+    end
   end
 
   // per-layer factors, exponents and noise codes
@@ -696,12 +785,12 @@ module ceq_weight_engine
     logic [63:0]        word;
     logic [31:0]        half;
     op_t                issued;
+    op_t                at_2;
     op_t                at_3;
-    op_t                at_4;
 
     assign issued = op[u];
+    assign at_2 = op_2[u];
     assign at_3 = op_3[u];
-    assign at_4 = op_4[u];
 
     ceq_engine_issue #(
       .UNIT (u)
@@ -709,7 +798,8 @@ module ceq_weight_engine
       .clk               (clk),
       .rst_n             (rst_n),
       .start             (start),
-      .layers_m1         (start ? bank_layers : layers_m1),
+      .layers_m1         (layers_m1),
+      .start_layers_m1   (bank_layers),
       .z_state           (z_state),
       .l_state           (l_state),
       .r_diagonal_valid  (r_diagonal_valid),
@@ -788,19 +878,22 @@ module ceq_weight_engine
       .b_re      (b_re),
       .b_im      (b_im),
       .word      (word),
-      .op_3      (op_3[u]),
+      .op_2      (op_2[u]),
       .bias_re   (bias_re[u]),
       .bias_im   (bias_im[u]),
+      .op_3      (op_3[u]),
+      .shift     (result_shift[u]),
       .op_4      (op_4[u]),
       .valid_4   (valid_4[u]),
-      .shift     (result_shift[u]),
       .raw_re    (raw_re[u]),
+      .op_5      (op_5[u]),
+      .valid_5   (valid_5[u]),
       .result_re (result_re[u]),
       .result_im (result_im[u])
     );
 
-    // starting value of a sum, always from this unit's rows or layers; the channel entry holds
-    // G or Z there, both 18 bits
+    // starting value of a sum at stage 2, always from this unit's rows or layers, where the
+    // channel entry holds G or Z, both 18 bits
     logic [4:0]         bias_lower;
     logic [4:0]         bias_channel;
     logic [2:0]         bias_diagonal;
@@ -808,17 +901,19 @@ module ceq_weight_engine
     logic signed [17:0] bias_channel_im;
     logic [5:0]         forward_shift;
 
-    assign bias_lower = {1'(u), 4'(lower_index(at_3.row, at_3.col))};
-    assign bias_channel = {(at_3.kind == OP_FORWARD_SUM) ? at_3.col[2:0] : at_3.row[2:0], at_3.layer[1], 1'(u)};
-    assign bias_diagonal = {at_3.row[2:1], 1'(u)};
+    assign bias_lower = {1'(u), 4'(lower_index(at_2.row, at_2.col))};
+    assign bias_channel = {(at_2.kind == OP_FORWARD_SUM) ? at_2.col[2:0] : at_2.row[2:0], at_2.layer[1], 1'(u)};
+    assign bias_diagonal = {at_2.row[2:1], 1'(u)};
     assign bias_channel_re = z_re[bias_channel][17:0];
     assign bias_channel_im = z_im[bias_channel][17:0];
-    assign forward_shift = 6'(7'sd24 - 7'(half_shift));
+    always_ff @(posedge clk) begin
+      forward_shift <= 6'(7'sd24 - 7'(half_shift));
+    end
 
     always_comb begin
       bias_re[u] = '0;
       bias_im[u] = '0;
-      case (at_3.kind)
+      case (at_2.kind)
         OP_DIAGONAL: bias_re[u] = 48'(diagonal[bias_diagonal]);
         OP_PIVOT: bias_re[u] = 48'(diagonal[bias_diagonal]) <<< 16;
         OP_LOWER_SUM: begin
@@ -839,13 +934,13 @@ module ceq_weight_engine
     end
 
     always_comb begin
-      case (at_4.kind)
+      case (at_3.kind)
         OP_G_SCALE: result_shift[u] = 7'sd13;
         OP_GRAM: result_shift[u] = shift;
         OP_LOWER_SUM,
-        OP_FORWARD_SUM: result_shift[u] = 7'sd16 - 7'(pivot_shift[at_4.col[2:0]]);
-        OP_BACK_SUM: result_shift[u] = 7'sd16 - 7'(pivot_shift[at_4.row[2:0]]);
-        OP_W_SCALE: result_shift[u] = weight_shift[at_4.layer];
+        OP_FORWARD_SUM: result_shift[u] = 7'sd16 - 7'(pivot_shift[at_3.col[2:0]]);
+        OP_BACK_SUM: result_shift[u] = 7'sd16 - 7'(pivot_shift[at_3.row[2:0]]);
+        OP_W_SCALE: result_shift[u] = weight_shift[at_3.layer];
         default: result_shift[u] = 7'sd15;
       endcase
     end

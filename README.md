@@ -13,8 +13,8 @@ Targets
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | at most 8.7 cycles per subcarrier | 8.21 | bench `test=workload` on RTL |
-| weight latency | at most 28,500 cycles | 24,709 | bench `test=workload` on RTL |
-| weight engine | about 410 cycles per PRB | 403 at 4 layers | bench `test=workload`, `WEIGHT_SPAN` |
+| weight latency | at most 28,500 cycles | 26,572 | bench `test=workload` on RTL |
+| weight engine | about 410 cycles per PRB | 430 at 4 layers | bench `test=workload`, `WEIGHT_SPAN` |
 | receiver quality | SINR within 2.5 dB of ideal MMSE-IRC, unit gain within 0.5 dB, noise variance within 2 dB | met at 1 and 4 layers, with and without an interferer | `make quality` |
 | partition cells | about 26,000 (sign-off bar 52,050) | 146,579 at synthesis | runs/trial.rst |
 | top cells | about 14,000 (sign-off bar 28,050) | 16,605 (mapped, without partitions) | runs/trial.rst |
