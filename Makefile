@@ -11,7 +11,7 @@ PART_RTL = $(if $(wildcard designs/ceq_part.json),$(shell python3 -c 'import jso
 ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ceq_part/config.mk \
 	WORK_HOME=$(CURDIR)/$(PART) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all ci cases synth-part place-part ci-flow check-floorplan check-withdrawn-shape signoff FORCE
+.PHONY: all ci quality cases synth-part place-part ci-flow check-floorplan check-withdrawn-shape signoff FORCE
 
 all: place-part
 
@@ -74,10 +74,12 @@ ci-flow: $(PART_RESULTS)/3_3_place_gp.odb check-withdrawn-shape
 check-floorplan: $(PART_RESULTS)/3_place.odb
 	$(ORFS_PART) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-ci: ci-flow check-floorplan $(if $(wildcard flow/ceq_top/top.mk),ci-top-synth)
-	signoff run signoff/ceq_part.toml --only lock,design,bench
-	signoff run signoff/ceq_top.toml --only lock,design,bench
-	signoff run signoff/ceq_part.toml --early $(PART_RESULTS)/3_3_place_gp.odb
+# the checks of every landing (bash .ci/run installs what they need, then runs this)
+ci:
+	.ci/checks.sh
+
+quality:
+	cd model && python3 test_quality.py
 
 signoff:
 	@echo "signoff: the flow ends at placement so far"

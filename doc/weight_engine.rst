@@ -290,7 +290,7 @@ Ports and handshakes
 
 The engine starts a PRB in a cycle in which ``bank_ready`` is high and it is idle or writing the side word of the previous PRB. It samples the bank fields in that cycle and holds them for the whole PRB. Its reads have no stall, so the covariance RAM read port must be free for the engine from its first read to ``bank_release``, and ``cov_rdata`` is taken in the cycle after ``cov_read``.
 
-For PRB j the engine writes words 3j, 3j + 1 and 3j + 2 of all four layer RAMs (``wt_mask`` 0xF), each layer's 192-bit weight vector in turn, and then the side word at word 207 + (j >> 2) with ``wt_mask`` bit j mod 4 alone. The side word is presented in all four 64-bit slices of ``wt_wdata``. Before the first of these writes the engine waits while ``lanes_busy`` is high and ``lanes_tag`` differs from the PRB's tag, because the weight RAMs hold one set of weights. ``eng_tag``, ``eng_done`` and ``wt_done`` change only in the cycle after the side word is written. A PRB whose tag differs from ``eng_tag`` sets ``eng_tag`` to its tag and ``eng_done`` to 1, and any other PRB increments ``eng_done``. Reset clears both and leaves the engine idle.
+For PRB j the engine writes words 3j, 3j + 1 and 3j + 2 of all four layer RAMs (``wt_mask`` 0xF), each layer's 192-bit weight vector in turn, and then the side word at word 207 + (j >> 2) with ``wt_mask`` bit j mod 4 alone. The side word is presented in all four 64-bit slices of ``wt_wdata``. Before the first of these writes the engine waits while ``lanes_busy`` is high and ``lanes_tag`` differs from the PRB's tag, because the weight RAMs hold one set of weights. ``wt_done`` pulses, and ``eng_done`` increments, in the cycle after the side word is written. When the engine takes the bank of PRB 0 of a slot it sets ``eng_tag`` to that slot's tag and clears ``eng_done``, because a partition that owns no PRB in a slot sees the same tag in the slots before and after it, and the count must not carry over. Reset clears both and leaves the engine idle.
 
 Special cases
 -------------

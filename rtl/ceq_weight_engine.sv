@@ -1002,9 +1002,11 @@ module ceq_weight_engine
       wt_done <= 1'b0;
     end else begin
       wt_done <= finish;
-      if (finish && prb_tag != eng_tag) begin
-        eng_tag <= prb_tag;
-        eng_done <= 7'd1;
+      // A slot restarts the count at its first PRB, not at a change of tag, because a
+      // partition that owns no PRB in a slot sees the same tag twice in a row.
+      if (start && bank_prb == 7'd0) begin
+        eng_tag <= bank_tag;
+        eng_done <= 7'd0;
       end else if (finish) begin
         eng_done <= eng_done + 7'd1;
       end

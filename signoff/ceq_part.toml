@@ -20,14 +20,18 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# drive and load at every port, clocks included
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner (hold at the fast one where given) from the flow's own estimate, with ideal clocks before the clock tree. Overflow is the global router's, or the placer's estimate of congestion where the run ended before global routing. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - trial-1
+     - ceq_part
+     - detailed placement
+     - -1,111
+     - -1,380
+     - -8.6
+     - 0.58% of placer tiles
+     - not routed
+     - 146,579 at synthesis, 152,237 placed
+     - 19,121 at synthesis
