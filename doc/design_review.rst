@@ -16,27 +16,27 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Reorder slot taken from the PRB index: at 273 PRBs partition 0's PRBs 252 to 272 land in slots 0 to 5 of bank 0, and with ``out_ready`` low for 2,000 cycles the next symbol's PRB 0 overwrites unread PRB 252; at N_PRB = 4 every PRB of bank 0 lands in slot 0.
      - serious
      - write and read slot counters per bank, modulo 21, running on across symbols and slots; presence and fullness from the counters; one return credit per PRB slot
-     - bench runs with ``out_ready`` held low across symbol boundaries at 273 and at 4 PRBs
+     - bench runs ``test=rob_stall`` (273 PRBs) and ``test=rob_stall_small`` (4 PRBs)
    * - R2
      - One copy of the settings switched at the ingress slot marker: a change from 273 PRBs and 4 layers to 100 and 2 during slot s cuts the tail of slot s short at the egress and equalizes PRB 272 with 2 layers; a slot number written by software can land after the marker.
      - serious
      - n_s counted by the core from a loaded start value; settings apply from the next slot after a commit and ride with every beat (layer count and ``BETA`` on the distributor bus, PRB flags on the return); status reports the slot at which the last commit applied
-     - bench run committing new N_PRB and layer count while the previous slot's tail is inside and the egress is stalled
+     - bench run ``test=tail``
    * - R3
      - Configuration crossing by a bare toggle: after an odd number of writes a ``core_rst_n`` pulse reloads the registers, after an even number it leaves the core on defaults; no single outcome can be specified.
      - serious
      - four-phase request and acknowledge with both ends reset to idle; the core requests a full copy of the committed settings when its reset ends; a ``cfg_rst_n`` pulse sends the reset values as a commit
-     - bench runs with each reset alone in mid-traffic after odd and even numbers of writes, with an access in the first cycle after the reset ends
+     - bench runs ``test=core_reset`` (two seeds) and ``test=cfg_reset``
    * - R4
      - ``in_ready`` cannot follow buffer room through about 6 registered cycles, so about 6 beats are accepted after a one-PRB buffer fills and DMRS beats sent to two partitions are lost.
      - serious
      - one credit count per partition at the distributor; each partition buffers one PRB plus the credit round trip (24 beats); the interface states that ``in_ready`` may fall with room left
-     - bench run with random ``in_valid`` and ``out_ready`` gaps; the input buffer asserts that no beat arrives when it is full
+     - bench runs ``test=gaps`` (two seeds); the input buffer asserts that no beat arrives when it is full
    * - R5
      - Residual covariance biased and singular: summing e e^H over 12 REs around a PRB-constant fit gives about 11 times the noise (SINR from 19.0 to 8.6 dB), and a residual from each FD-OCC pair's own estimate is exactly zero.
      - serious
      - residual of a fit linear across the PRB for each of the 4 ports (8 unknowns, 12 REs), scaled by 1/(12 - 8); diagonal loading in the weight engine, because 4 degrees of freedom give an estimate of rank 4 at most
-     - model quality test at 1 and 4 layers, with and without an interferer, against the ideal MMSE-IRC
+     - ``make quality`` at 1 and 4 layers, with and without an interferer, against the ideal MMSE-IRC
    * - R6
      - DMRS-to-data power ratio ignored: with the DMRS 3 dB above the data the equalized layer has a gain of 0.70 while the noise variance assumes 1.
      - serious
@@ -46,24 +46,39 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Strip too narrow: below ``u_part3`` a 25 um strip carries the 264-bit distributor bus and three 172-bit returns, about 790 wires against 910 tracks on M4 and M6.
      - serious
      - returns serialized into 4 beats of 40 bits; a 30 um strip
-     - the top's global route congestion of the strip, recorded in runs/
+     - the top's placement and global route congestion of the strip, not yet recorded
    * - R8
      - A handshake completes on the first edge after reset assertion: ``in_ready`` is a synchronously reset register and is still 1 at the next edge, so the hub transfers a beat that the reset ingress register drops; ``cfg_ack`` likewise.
      - moderate
      - ``in_ready``, ``out_valid`` and ``cfg_ack`` ANDed after their registers with the reset synchronizer output, which clears at once
-     - bench runs asserting each reset between edges and checking that no transfer completes from that edge on
+     - bench runs ``test=core_reset`` and ``test=cfg_reset``
    * - R9
      - The weight latency figure could not fail: latency counted from the last DMRS beat accepted hides an engine at 790 cycles per PRB.
      - moderate
      - latency counted from the first accepted DMRS beat plus 12 N_PRB - 1; the engine's cycles per PRB reported beside it
-     - workload run, ``FIGURE weight_latency_cycles`` held by the specification's goal
+     - bench run ``test=workload``, ``FIGURE weight_latency_cycles`` held by the specification's goal
    * - R10
      - Boundary paths between top and partition registers miss although each level meets its budget, once about 300 ps of insertion inside a partition meets top registers clocked early or late.
      - moderate
      - port delays from the mean clock arrival at both levels; the top's tree balanced to the partitions' insertion delay; at most 50 ps of skew on boundary paths; port registers on short ungated branches
-     - flat timing across the hierarchy at the slow and fast corners
+     - flat timing across the hierarchy at the slow and fast corners, not yet run
    * - R11
      - ``LANES`` chosen by cell count could add a lane only to approach the planned size.
      - moderate, not adopted
      - none: ``LANES`` is the specification's sizing parameter and both values are accepted; the choice is recorded with both cell counts and both throughputs
-     - the first synthesis at ``LANES`` = 1 and 2
+     - the first synthesis at ``LANES`` = 1 and 2 (runs/trial-1.rst)
+   * - R12
+     - The netlist that Yosys writes for a variable part-select on the left of an assignment (the lanes' result record) simulates in Verilator with layers 1 to 3 at zero, so the mutation check's unmutated run failed although the RTL passed.
+     - serious
+     - decoded enables with constant part-selects; no variable part-select write targets in the RTL
+     - the mutation check's unmutated runs, which simulate the RTL as Yosys reads it
+   * - R13
+     - A partition that owns no PRB in a slot (N_PRB of 8, then 1, then 8) sees the same slot tag in the slots before and after it, so the engine's count of written PRBs carried over and the lanes could take data against the old weights.
+     - serious
+     - the engine clears its count when it takes the bank of a slot's PRB 0
+     - none yet: a bench run with that sequence of N_PRB is still to be written
+   * - R14
+     - The weight engine's first RTL was about 93,000 cells and missed 1.25 ns by 1.1 ns: six 60-entry operand ports on one working store, and rounding shifts, saturation and a running maximum in one stage.
+     - serious
+     - store split by row parity, Booth multipliers, and a pipeline with one more stage (430 cycles per PRB at 4 layers instead of 403, still within the latency goal)
+     - runs/trial-1.rst; the partition's size stays a listed miss

@@ -35,6 +35,33 @@ After detailed placement the flow's estimate read:
      SL    24169   15.9%
    utilization 52.8%
 
+LANES
+-----
+
+The partition was also synthesized with ``LANES`` = 2 (a generic Yosys synthesis of the same RTL, and a scratch mapping to ASAP7 cells). One lane is nearer the planned 26,000 cells, so it stays the default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells, generic synthesis
+     - cells, mapped
+     - lanes unit, generic
+     - partition cycles per subcarrier
+     - block cycles per subcarrier
+   * - 1
+     - 145,107
+     - about 152,400
+     - 11,344
+     - 32.46
+     - 8.12 (8.21 in the bench's workload run)
+   * - 2
+     - 153,382
+     - about 160,800
+     - 19,602
+     - 16.88
+     - 4.22
+
 Diagnosis
 ---------
 
