@@ -26,3 +26,23 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not routed
      - 146,579 at synthesis, 152,237 placed
      - 19,121 at synthesis
+   * - trial-2
+     - ceq_part
+     - global placement
+     - -133
+     - -3.5
+     - -9.2
+     - not routed
+     - not routed
+     - 141,881 at synthesis, 140,578 placed
+     - 18,779 at synthesis
+   * - top trial-1
+     - ceq_top
+     - detailed placement
+     - +2.0
+     - 0.0
+     - -9.2
+     - 433 wires against 2,489 tracks in the strip below ``u_part3``
+     - not routed
+     - 24,443 at synthesis (partitions aside), 39,474 placed
+     - 9,434 at synthesis with the reorder RAMs
