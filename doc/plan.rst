@@ -310,3 +310,25 @@ The settings cross from ``cfg_clk`` to ``core_clk`` as held data, loaded by a fo
      - both 10 ns
 
 Every register but the reset synchronizers is a scan flop. Scan ports are declared in the RTL at both levels and tied off until the flow stitches them. The top has 8 chains; chain i runs through the top's own segment i and then chain i of each partition in turn. The ``cfg_clk`` registers have their own segment, with a lockup latch where a chain changes clock. Clock gates are ICGx1 cells behind the wrapper ``ceq_clock_gate``, with the test enable driven by ``scan_en``.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long edge south. The four partitions stand in one row along the north edge, ``u_part0`` at the west, all in R0, with 10 um channels. The strip below them holds the distributor, the DMRS generator and the return pipeline, and carries the distributor bus and the serialized returns on its horizontal tracks. A 56 um column at the east end holds the four reorder RAMs in two stacks of two, mirrored so that their pins face a central channel, with the egress pipeline at its foot. The register port and its synchronizers sit at the west end of the strip. All pins are on the south edge in the order of the interface document.
+
+Inside the partition the four weight RAMs stand in two stacks of two at the north end, against the west and east edges with their pins facing inward, and the covariance RAM lies between them next to the weight engine. The partition's ports are on its south edge in the order of the top's buses, distributor inputs to the west and the return to the east.
+
+Sizes
+~~~~~
+
+The partition's outline follows from its synthesized area at 52% utilization (cells, taps and macros over the core) with an aspect ratio of 2.1. The first synthesis gave 22,146 um2 of cells and macros, so the core is 22,146 / 0.52 = 42,600 um2 plus the rows lost beside the macros, and the flow's floorplan made the die 149.3 x 311.1 um. The block's width is then four partitions, four channels of 10 um and the 56 um RAM column, about 691 um, and its height half of that, 345.6 um, which leaves a strip of 38.8 um below the partitions, more than the 30 um that the buses need (433 of 2,489 horizontal tracks below ``u_part3`` in top trial-1). These outlines rest on a partition five times its planned size, and are derived again when its area changes.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. The partition's grid ends in M6 pins, which M7 straps of the top's grid join, and M8 and M9 form the top mesh. The static IR limit of 3% per rail is shared as 1.0% inside the partition and 2.0% at the top, because the drops of the two levels add.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Port delays at both levels count from the mean clock arrival at the registers, so insertion delay is not part of them. The partition's ports are registered inside within one cell of the pin; of the 1.25 ns cycle across the boundary, 0.60 ns belongs to the top and 0.65 ns to the partition. The top's clock tree is balanced to the partitions' insertion delay as their abstracts give it, with at most 50 ps of skew between top and partition registers on boundary paths, and flat timing checks it. The top's ports have 500 ps of input delay (``in_*``, ``out_ready``) and 560 ps of output delay (``out_*``, ``in_ready``), and the register port 4 ns each way on ``cfg_clk``. Uncertainty is 35 ps for setup and 8 ps for hold, with 5% derates early and late at the slow corner (SS, 0.63 V, 100 C) and the fast one.
