@@ -28,13 +28,13 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - 19,121 at synthesis
    * - trial-2
      - ceq_part
-     - global placement
-     - -133
-     - -3.5
-     - -9.2
+     - detailed placement
+     - -128
+     - -3.4
+     - -9.6
      - not routed
      - not routed
-     - 141,881 at synthesis, 140,578 placed
+     - 141,881 at synthesis, 140,589 placed
      - 18,779 at synthesis
    * - top trial-1
      - ceq_top

@@ -34,6 +34,19 @@ At global placement:
 Diagnosis
 ---------
 
-The failing endpoints fell from 3,280 to 41 and the worst slack from -1,111 to -133 ps. The worst paths now run from the factor sequencer's ``noise_valid`` into the operation register of unit 1's issue sequencer, the decode a cycle ahead that the pipelining introduced, which still takes the readiness of the factor results in the same cycle. The goal at placement is -62 ps, so the engine needs one more register on that path; that is the next change.
+The failing endpoints fell from 3,280 to 41 and the worst slack from -1,111 to -133 ps. The worst paths now run from the factor sequencer's ``noise_valid`` into the operation register of unit 1's issue sequencer, the decode a cycle ahead that the pipelining introduced, which still takes the readiness of the factor results in the same cycle. The goal at placement is -62 ps, so the engine needs one more register on that path; that is the next change. The one failing path in ``u_return`` (-7 ps) is the return credit count.
 
-What was not run: detailed placement results of this netlist were not read before this record was written, and neither clock tree nor routing was run.
+After detailed placement:
+
+.. code-block:: text
+
+   worst setup slack -127.9 ps
+   total negative setup slack -3360.5 ps
+   worst hold slack -9.6 ps
+   failing setup endpoints by unit
+     u_engine                     40 endpoints, worst -127.9 ps
+     u_return                      1 endpoints, worst -7.4 ps
+   utilization 51.5%
+   global route overflow markers 0
+
+What was not run: clock tree, routing and the timing of the partition inside the top.

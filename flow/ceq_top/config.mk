@@ -49,6 +49,10 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# repair buffers that land over a partition find no row there, and the nearest row can be half a partition away
+export PARTITION_REACH = 80
+export DETAIL_PLACEMENT_ARGS = -max_displacement $(PARTITION_REACH)
+
 # clock tree: timing is repaired in the hook, once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts.tcl

@@ -3,4 +3,4 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 repair_timing_helper
-detailed_placement
+detailed_placement -max_displacement $::env(PARTITION_REACH)

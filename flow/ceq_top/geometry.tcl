@@ -37,8 +37,9 @@ set core_top [expr {$die_height - $margin}]
 set core_right [expr {$die_width - $margin}]
 set part_y [expr {$core_top - $part_height}]
 
-# RAM stacks against the north edge, the west one mirrored so that both face the central channel
+# RAM stacks on the line of the partitions' south edge, so that the egress pipeline at their foot is as high as
+# the strip, the west stack mirrored so that both face the central channel
 set ram_west_x $column_x
 set ram_east_x [expr {$core_right - $ram_width}]
-set ram_upper_y [expr {$core_top - $ram_height}]
-set ram_lower_y [expr {$core_top - 2.0 * $ram_height}]
+set ram_lower_y $part_y
+set ram_upper_y [expr {$part_y + $ram_height}]

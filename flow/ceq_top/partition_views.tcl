@@ -16,7 +16,18 @@ estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name ceq_part_$corner -cell_name ceq_part $::env(VIEW_DIR)/ceq_part_$corner.lib
+set view $::env(VIEW_DIR)/ceq_part_$corner.lib
+write_timing_model -library_name ceq_part_$corner -cell_name ceq_part $view
+
+# Before its clock tree is built, the partition's clock nets are unbuffered, and the view would give several ns of
+# insertion delay that the top subtracts from every output arc, so the tree paths are left out of this view.
+set file [open $view]
+set text [read $file]
+close $file
+regsub -all {\n *?timing\(\) \{\n *?timing_sense : positive_unate;\n *?timing_type : (min|max)_clock_tree_path;.*?\n *?\}\n *?\}} $text {} text
+set file [open $view w]
+puts -nonewline $file $text
+close $file
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/ceq_part.lef
 }

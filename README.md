@@ -5,7 +5,7 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 ![placed partition](runs/images/ceq_part_place.png)
 
-The design is not signed off. Both levels are at the trial-netlist stage: the RTL and the testbench are complete, and both levels are placed at full size with the real clock. The partition is more than five times its planned size and misses the placement timing goal by 71 ps, and the mutation score is short of its bar; signoff/pending lists every open item.
+The design is not signed off. Both levels are at the trial-netlist stage: the RTL and the testbench are complete, and both levels are placed at full size with the real clock. The partition is more than five times its planned size and misses the placement timing goal by 66 ps, and the mutation score is short of its bar; signoff/pending lists every open item.
 
 Targets
 -------
@@ -18,10 +18,10 @@ Targets
 | receiver quality | SINR within 2.5 dB of the ideal MMSE-IRC, unit gain within 0.5 dB, noise variance within 2 dB | met at 1 and 4 layers, with and without an interferer | `make quality` |
 | partition cells | about 26,000 (sign-off bar 52,050) | 141,881 at synthesis | trial-2 |
 | top cells | about 14,000 (sign-off bar 28,050) | 24,443 at synthesis, partitions aside | top trial-1 |
-| core_clk at SS, partition | placed WNS no worse than -62 ps | -133 ps at global placement | trial-2 |
+| core_clk at SS, partition | placed WNS no worse than -62 ps | -128 ps after detailed placement | trial-2 |
 | core_clk at SS, top | placed WNS no worse than -62 ps | +2 ps after detailed placement | top trial-1 |
 | SLVT share | at most 25% of cells | 13.9% (partition), 7.2% (top) | trial-2, top trial-1 |
-| partition utilization | 52% | 51.5% at global placement | trial-2 |
+| partition utilization | 52% | 51.5% after detailed placement | trial-2 |
 | outline | 2:1, long edge south | 691.2 x 345.6 um | top trial-1 |
 | mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), control met | CI |
 
