@@ -38,10 +38,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
-# scan ports carry no functional data: with scan_en low the scan multiplexers hold them off every
-# functional path, so in func mode they take no budget of their own
+# scan ports carry no functional data, and their chains end in u_part3, far from the pins, so in func
+# mode the tester's side takes only 100 ps of the cycle
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]

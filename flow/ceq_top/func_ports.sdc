@@ -8,9 +8,11 @@ set outputs [get_ports {in_ready out_valid out_sym out_slot out_data* out_noise_
 set_output_delay {*}$core_outside -max 560 $outputs
 set_output_delay {*}$core_outside -min 0 $outputs
 
-# scan chains end in u_part3, far from their pins, and are idle in this mode, so they take the whole cycle
-set_input_delay {*}$core_outside 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+# scan chains end in u_part3, far from their pins, and are idle in this mode, so the tester's side takes 100 ps
+set_input_delay {*}$core_outside -max 100 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # register port
 set inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
