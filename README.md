@@ -30,7 +30,7 @@ The runs are listed in runs/table.rst. Figures that rest on the fakeram views (t
 Use
 ---
 
-The test command is `make ci`: it runs the sign-off command's lock, design and bench checks at both levels, the partition's flow through global placement with its checks, the early sign-off of both levels, and the floorplan check. `bash .ci/run` installs what it needs and runs it.
+The test command is `make ci`. It runs the model's quality test, the partition's flow through placement with its checks, the floorplan check, the top's synthesis with the withdrawn-shape check and its early sign-off, the sign-off command's lock, design and bench checks at both levels, the mutation check at the top (whose draw covers the partitions' RTL too), and the partition's early sign-off, and ends with a line of passed and failed steps. `bash .ci/run` installs what it needs and runs it. It takes about 100 minutes, well over the 20 aimed at, because synthesis and placement of the 142,000-cell partition take about 50 and the mutation check 16 to 26.
 
 | target | what it does |
 | --- | --- |
