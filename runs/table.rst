@@ -46,3 +46,5 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not routed
      - 24,443 at synthesis (partitions aside), 39,474 placed
      - 9,434 at synthesis with the reorder RAMs
+
+The picture runs/images/ceq_part_place.png is written by flow/save_image.tcl from the detailed placement of trial-2, each unit in its own highlight colour: the weight engine fills the north and middle of the partition around the five RAMs, and the input buffer, front end, accumulator, lanes and return lie along the south edge next to their pins.
