@@ -46,7 +46,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Strip too narrow: below ``u_part3`` a 25 um strip carries the 264-bit distributor bus and three 172-bit returns, about 790 wires against 910 tracks on M4 and M6.
      - serious
      - returns serialized into 4 beats of 40 bits; a 30 um strip
-     - the top's placement and global route congestion of the strip, not yet recorded
+     - the top's global route congestion of the strip (runs/top-trial-2.rst: 459 wires on 2,362 tracks, no overflow)
    * - R8
      - A handshake completes on the first edge after reset assertion: ``in_ready`` is a synchronously reset register and is still 1 at the next edge, so the hub transfers a beat that the reset ingress register drops; ``cfg_ack`` likewise.
      - moderate

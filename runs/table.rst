@@ -46,5 +46,15 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not routed
      - 24,443 at synthesis (partitions aside), 39,474 placed
      - 9,434 at synthesis with the reorder RAMs
+   * - top trial-2
+     - ceq_top
+     - global route
+     - +95.5
+     - 0.0
+     - -9.3
+     - 0 at global route; 459 wires against 2,362 tracks in the strip below ``u_part3``
+     - not routed in detail
+     - 24,435 at synthesis (partitions aside)
+     - not recorded
 
 The picture runs/images/ceq_part_place.png is written by flow/save_image.tcl from the detailed placement of trial-2, each unit in its own highlight colour: the weight engine fills the north and middle of the partition around the five RAMs, and the input buffer, front end, accumulator, lanes and return lie along the south edge next to their pins.

@@ -19,7 +19,7 @@ Targets
 | partition cells | about 26,000 (sign-off bar 52,050) | 141,881 at synthesis | trial-2 |
 | top cells | about 14,000 (sign-off bar 28,050) | 24,443 at synthesis, partitions aside | top trial-1 |
 | core_clk at SS, partition | placed WNS no worse than -62 ps | -128 ps after detailed placement | trial-2 |
-| core_clk at SS, top | placed WNS no worse than -62 ps | +2 ps after detailed placement | top trial-1 |
+| core_clk at SS, top | placed WNS no worse than -62 ps | +95.5 ps after global route | top trial-2 |
 | SLVT share | at most 25% of cells | 13.9% (partition), 7.2% (top) | trial-2, top trial-1 |
 | partition utilization | 52% | 51.5% after detailed placement | trial-2 |
 | outline | 2:1, long edge south | 691.2 x 345.6 um | top trial-1 |
