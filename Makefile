@@ -1,4 +1,5 @@
-NUM_CORES ?= 4
+# the partition's flow threads; the top's flow runs on 4 of its own (flow/ceq_top/top.mk)
+NUM_CORES ?= 8
 
 # The platform overwrites DONT_USE_CELLS from a design's configuration, so it is set here.
 # DFFHQx4 has no scan twin.
@@ -84,10 +85,9 @@ quality:
 	cd model && python3 test_quality.py
 
 # every level to GDS with its views, then the sign-off command and the project's own checks, all of them run
-# whatever the earlier ones gave
+# whatever the earlier ones gave. The top is floorplanned and placed while the partition is routed.
 signoff:
-	$(MAKE) views-part
-	$(MAKE) final-top
+	$(MAKE) -j2 views-part final-top
 	@result=0; \
 	signoff run signoff/ceq_part.toml || result=1; \
 	signoff run signoff/ceq_top.toml || result=1; \

@@ -43,11 +43,16 @@ finish-part: $(PART_RESULTS)/6_final.gds
 
 # The partition's views for the top from the routed database, one session a corner. The flow's run target passes
 # on no failure of its script, so each view is looked for.
-views-part: $(PART_RESULTS)/6_final.gds
+$(PART)/views.stamp: FORCE | $(PART)/finish.stamp
+	@echo | flow/stamp.sh $@ $(PART)/finish.stamp flow/ceq_top/partition_views.tcl
+
+$(PART_HOME)/views/ceq_part.lef: $(PART)/views.stamp | $(PART_RESULTS)/6_final.gds
 	rm -f $(PART_HOME)/views/ceq_part*
 	for corner in slow fast typical; do \
 		$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/ceq_top/partition_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_STAGE=6_final VIEW_CORNER=$$corner VIEW_DIR=$(PART_HOME)/views; \
 		test -s $(PART_HOME)/views/ceq_part_$$corner.lib || exit 1; \
 	done
-	test -s $(PART_HOME)/views/ceq_part.lef
+	test -s $@
+
+views-part: $(PART_HOME)/views/ceq_part.lef

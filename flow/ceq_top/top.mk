@@ -5,16 +5,22 @@ TOP_RESULTS = $(TOP_HOME)/results/asap7/ceq_top/base
 TOP_REPORTS = $(TOP_HOME)/reports/asap7/ceq_top/base
 TOP_RTL = $(if $(wildcard designs/ceq_top.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ceq_top.json"))["files"]))'))
 ORFS_TOP_WITH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ceq_top/config.mk \
-	WORK_HOME=$(TOP_HOME) NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE_CELLS)" PART_VIEWS=$(PART_VIEWS) TOP_VIEWS=$(1) \
+	WORK_HOME=$(TOP_HOME) NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE_CELLS)" PART_VIEWS=$(2) TOP_VIEWS=$(1) \
 	PART_INSERTION="$(PART_INSERTION)"
-ORFS_TOP = $(call ORFS_TOP_WITH,$(TOP_VIEWS))
-PART_VIEWS = $(abspath $(PART))/views
+ORFS_TOP = $(call ORFS_TOP_WITH,$(TOP_VIEWS),$(PART_PLACE_VIEWS))
 TOP_VIEWS = $(TOP_HOME)/views
 
-# The partition's clock insertion delay at its port registers (slow, fast; ps), from its clock tree stage, an
-# estimate until its routed views give their own. From the clock tree on, the flow reads views that carry it.
-PART_INSERTION = 450 270
-ORFS_TOP_CLOCKED = $(call ORFS_TOP_WITH,$(TOP_VIEWS)/clocked)
+# The top's floorplan and placement read the partition's abstract from its placement, which has the routed
+# partition's outline and pins, so that they can run while the partition is routed. From the clock tree on, the
+# top reads the routed partition's views.
+PART_PLACE_VIEWS = $(abspath $(PART))/views_place
+PART_VIEWS = $(abspath $(PART))/views
+
+# The partition's clock insertion delay (slow, fast; ps) to which the top balances the partition's clock pins: the
+# midpoint of the arrivals at its port registers in its final report, once it is routed.
+PART_SUMMARY = $(PART_REPORTS)/6_final_summary.rpt
+PART_INSERTION = $(if $(wildcard $(PART_SUMMARY)),$(shell flow/ceq_top/part_insertion.sh $(PART_SUMMARY)),no_routed_partition)
+ORFS_TOP_CLOCKED = $(call ORFS_TOP_WITH,$(TOP_VIEWS)/clocked,$(PART_VIEWS))
 
 .PHONY: synth-top place-top cts-top route-top final-top ci-top-synth
 
@@ -32,19 +38,21 @@ $(TOP_HOME)/place.stamp: FORCE | $(TOP_HOME)/floorplan.stamp
 	@echo | flow/stamp.sh $@ $(TOP_HOME)/floorplan.stamp flow/scan_stitch.tcl flow/ceq_top/global_place.tcl \
 		flow/ceq_top/strip_report.tcl
 
-$(TOP_HOME)/cts.stamp: FORCE | $(TOP_HOME)/place.stamp
-	@echo | flow/stamp.sh $@ $(TOP_HOME)/place.stamp flow/ceq_top/cts_prepare.tcl flow/ceq_top/cts.tcl \
-		flow/ceq_top/clock_procs.tcl flow/ceq_top/clock_balance.tcl flow/ceq_top/clock_report.tcl flow/scan_reorder.tcl
+$(TOP_HOME)/cts.stamp: FORCE | $(TOP_HOME)/place.stamp $(PART_VIEWS)/ceq_part.lef
+	@echo "$(PART_INSERTION)" | flow/stamp.sh $@ $(TOP_HOME)/place.stamp flow/ceq_top/cts_prepare.tcl flow/ceq_top/cts.tcl \
+		flow/ceq_top/clock_procs.tcl flow/ceq_top/clock_balance.tcl flow/ceq_top/clock_report.tcl flow/scan_reorder.tcl \
+		$(PART_VIEWS)/ceq_part.lef $(PART_VIEWS)/ceq_part_slow.lib $(PART_VIEWS)/ceq_part_fast.lib
 
 $(TOP_HOME)/final.stamp: FORCE | $(TOP_HOME)/cts.stamp
 	@echo | flow/stamp.sh $@ $(TOP_HOME)/cts.stamp flow/ceq_top/final_report.tcl
 
 # the partition's abstract from its placement, one session a corner
-$(PART_VIEWS)/ceq_part.lef: $(PART_RESULTS)/3_place.odb flow/ceq_top/partition_views.tcl
+$(PART_PLACE_VIEWS)/ceq_part.lef: $(PART_RESULTS)/3_place.odb flow/ceq_top/partition_views.tcl
 	$(ORFS_PART) WORK_HOME=$(abspath $(PART)) run RUN_SCRIPT=$(CURDIR)/flow/ceq_top/partition_views.tcl \
-		RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEW_DIR=$(PART_VIEWS)
+		RUN_LOG_NAME_STEM=views_place_slow VIEW_CORNER=slow VIEW_DIR=$(PART_PLACE_VIEWS)
 	$(ORFS_PART) WORK_HOME=$(abspath $(PART)) run RUN_SCRIPT=$(CURDIR)/flow/ceq_top/partition_views.tcl \
-		RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEW_DIR=$(PART_VIEWS)
+		RUN_LOG_NAME_STEM=views_place_fast VIEW_CORNER=fast VIEW_DIR=$(PART_PLACE_VIEWS)
+	test -s $(PART_PLACE_VIEWS)/ceq_part_slow.lib && test -s $(PART_PLACE_VIEWS)/ceq_part_fast.lib
 
 # A placement view's clock pin carries the partition's whole unbuffered clock net, about 3 pF, which no tree at the
 # top can drive. The flow reads a copy whose clock pin is at most the input of a BUFx12_ASAP7_75t_L (1.16 fF at
@@ -52,22 +60,22 @@ $(PART_VIEWS)/ceq_part.lef: $(PART_RESULTS)/3_place.odb flow/ceq_top/partition_v
 # as they are.
 # Before the tree, with ideal clocks, the partition's registers count as clocked at its pin, as the balanced tree
 # will clock them, so those copies carry no insertion delay.
-$(TOP_VIEWS)/ceq_part_slow.lib: $(PART_VIEWS)/ceq_part.lef
+$(TOP_VIEWS)/ceq_part_slow.lib: $(PART_PLACE_VIEWS)/ceq_part.lef
 	@mkdir -p $(TOP_VIEWS)
-	flow/ceq_top/clock_pin_view.sh 1.1617 0 $(PART_VIEWS)/ceq_part_slow.lib > $@.tmp
+	flow/ceq_top/clock_pin_view.sh 1.1617 0 $(PART_PLACE_VIEWS)/ceq_part_slow.lib > $@.tmp
 	mv $@.tmp $@
 
-$(TOP_VIEWS)/ceq_part_fast.lib: $(PART_VIEWS)/ceq_part.lef
+$(TOP_VIEWS)/ceq_part_fast.lib: $(PART_PLACE_VIEWS)/ceq_part.lef
 	@mkdir -p $(TOP_VIEWS)
-	flow/ceq_top/clock_pin_view.sh 1.3917 0 $(PART_VIEWS)/ceq_part_fast.lib > $@.tmp
+	flow/ceq_top/clock_pin_view.sh 1.3917 0 $(PART_PLACE_VIEWS)/ceq_part_fast.lib > $@.tmp
 	mv $@.tmp $@
 
-$(TOP_VIEWS)/clocked/ceq_part_slow.lib: $(PART_VIEWS)/ceq_part.lef flow/ceq_top/top.mk
+$(TOP_VIEWS)/clocked/ceq_part_slow.lib: $(TOP_HOME)/cts.stamp
 	@mkdir -p $(TOP_VIEWS)/clocked
 	flow/ceq_top/clock_pin_view.sh 1.1617 $(word 1,$(PART_INSERTION)) $(PART_VIEWS)/ceq_part_slow.lib > $@.tmp
 	mv $@.tmp $@
 
-$(TOP_VIEWS)/clocked/ceq_part_fast.lib: $(PART_VIEWS)/ceq_part.lef flow/ceq_top/top.mk
+$(TOP_VIEWS)/clocked/ceq_part_fast.lib: $(TOP_HOME)/cts.stamp
 	@mkdir -p $(TOP_VIEWS)/clocked
 	flow/ceq_top/clock_pin_view.sh 1.3917 $(word 2,$(PART_INSERTION)) $(PART_VIEWS)/ceq_part_fast.lib > $@.tmp
 	mv $@.tmp $@
@@ -77,7 +85,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_HOME)/synth.stamp | build/macros/shapes.txt
 	$(ORFS_TOP) clean_synth
 	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_HOME)/floorplan.stamp $(PART_VIEWS)/ceq_part.lef $(TOP_VIEWS)/ceq_part_slow.lib \
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_HOME)/floorplan.stamp $(PART_PLACE_VIEWS)/ceq_part.lef $(TOP_VIEWS)/ceq_part_slow.lib \
 		$(TOP_VIEWS)/ceq_part_fast.lib | $(TOP_RESULTS)/1_2_yosys.v
 	$(ORFS_TOP) do-1_synth do-floorplan
 
