@@ -189,7 +189,37 @@ proc check_layers {signal_top supply_layers} {
       }
     }
   }
-  check signal_layer_top $highest max $signal_limit "($highest_net; $routed nets routed)"
+
+  # before detailed routing, the global route's guides stand in for wires
+  set routing "$routed nets routed"
+  set guided 0
+  if {$routed == 0} {
+    foreach net [$::block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set guides [$net getGuides]
+      if {[llength $guides]} {
+        incr guided
+      }
+      foreach guide $guides {
+        set level [[$guide getLayer] getRoutingLevel]
+        if {$level > $highest} {
+          set highest $level
+          set highest_net "guide of net [$net getName]"
+        }
+      }
+    }
+    set routing "no net routed, $guided nets with guides"
+  }
+  check signal_layer_top $highest max $signal_limit "($highest_net; $routing)"
+
+  # a routed stage must show its routing, or the layer limit would be judged on the pins alone
+  if {[string match 5_1_* $::stage]} {
+    check routed_nets $guided min 1 "(nets with global route guides in $::stage)"
+  } elseif {[regexp {^[56]_} $::stage]} {
+    check routed_nets $routed min 1 "(nets with wires in $::stage)"
+  }
   check routing_layer_setting [layer_level $::env(MAX_ROUTING_LAYER)] max $signal_limit "($::env(MAX_ROUTING_LAYER))"
 
   # supply straps only on the listed layers, and no signal net among special wires
@@ -218,15 +248,21 @@ proc check_layers {signal_top supply_layers} {
   check_faults supply_off_layers $strays
 }
 
-# scan chains from scan_in[i] to scan_out[i], through buffers that repair may have added
+# The scan element after a net: a flop's SI, a hardened block's scan input or a scan output port, reached through
+# any number of buffers, inverters and lockup latches, with the count of each. Repair may put long buffer chains on
+# a hop. A hop that ends anywhere else, or forks to two elements, gives {none reason}.
 proc next_stage {net} {
-  set front [list $net]
-  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+  set found {}
+  set ends {}
+  set front [list [list $net 0 0 0]]
+  set seen [dict create $net 1]
+  while {[llength $front]} {
     set ahead {}
-    foreach net $front {
+    foreach entry $front {
+      lassign $entry net inverters buffers latches
       foreach bterm [$net getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
-          return [list port [$bterm getName]]
+          lappend found [list port [$bterm getName] $inverters $buffers $latches]
         }
       }
       foreach iterm [$net getITerms] {
@@ -235,38 +271,81 @@ proc next_stage {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          return [list flop $inst]
+        set pin [[$iterm getMTerm] getName]
+        set output ""
+        if {$pin eq "SI" && [string match SDFH* $master]} {
+          lappend found [list flop $inst $inverters $buffers $latches]
+        } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+          lappend found [list partition $iterm $inverters $buffers $latches]
+        } elseif {[regexp {^D[LH]L} $master] && $pin eq "D"} {
+          set output [list [$inst findITerm Q] $inverters $buffers [expr {$latches + 1}]]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          set output [list [$inst findITerm Y] $inverters [expr {$buffers + 1}] $latches]
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
+          set output [list [$inst findITerm Y] [expr {$inverters + 1}] $buffers $latches]
         }
-        if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
-          return [list partition $iterm]
+        if {$output eq ""} {
+          continue
         }
-        if {[regexp {^(BUF|INV|HB)} $master]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend ahead [$output getNet]
-            }
-          }
+        set next [[lindex $output 0] getNet]
+        if {$next eq "NULL"} {
+          lappend ends "[$inst getName] ($master) has no output net"
+        } elseif {![dict exists $seen $next]} {
+          dict set seen $next 1
+          lappend ahead [lreplace $output 0 0 $next]
         }
       }
     }
     set front $ahead
   }
-  return {}
+  if {[llength $found] == 1} {
+    return [lindex $found 0]
+  }
+  if {[llength $found] > 1} {
+    set names {}
+    foreach element $found {
+      lassign $element kind object
+      switch $kind {
+        port {lappend names $object}
+        flop {lappend names [$object getName]}
+        default {lappend names [[$object getInst] getName]}
+      }
+    }
+    return [list none "net [$net getName] leads to [llength $found] scan elements ([join [lrange $names 0 3] {, }])"]
+  }
+  return [list none [join [concat [list "net [$net getName] leads to no scan element"] $ends] {, }]]
 }
 
 # at the top a chain runs through the top's own segment and then through each partition in turn
 proc check_chains {partitions} {
   set broken {}
+  set inverting {}
   set lengths {}
   set chained 0
   for {set chain 0} {$chain < 8} {incr chain} {
-    set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [$::block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
     set length 0
     set last ""
     set passed {}
+    set buffers 0
+    set longest 0
+    set latches 0
     while {1} {
-      lassign [next_stage $net] kind object
+      if {$net eq "NULL"} {
+        lappend broken "chain $chain has no net after [expr {$last eq "" ? "scan_in\[$chain\]" : [$last getName]}]"
+        break
+      }
+      lassign [next_stage $net] kind object hop_inverters hop_buffers hop_latches
+      if {$kind ne "none"} {
+        incr buffers $hop_buffers
+        set longest [expr {max($longest, $hop_buffers)}]
+        incr latches $hop_latches
+        if {$hop_inverters % 2} {
+          set from [expr {$last eq "" ? "the chain's input" : [$last getName]}]
+          lappend inverting "chain $chain inverts on the hop after $from ($hop_inverters inverters)"
+        }
+      }
       if {$kind eq "flop"} {
         incr length
         set last $object
@@ -282,14 +361,15 @@ proc check_chains {partitions} {
         }
         lappend passed [$inst getName]
         set last ""
-        set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+        set output [$inst findITerm "scan_out\[$chain\]"]
+        set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
       } elseif {$kind eq "port"} {
         if {$object ne "scan_out\[$chain\]"} {
           lappend broken "chain $chain ends at $object"
         }
         break
       } else {
-        lappend broken "chain $chain breaks after $length flops and partitions {$passed}"
+        lappend broken "chain $chain breaks after $length flops and partitions {$passed}: $object"
         break
       }
       if {$length > 100000} {
@@ -303,6 +383,7 @@ proc check_chains {partitions} {
     if {$last ne "" && [string match *meta* [$last getName]]} {
       lappend broken "chain $chain ends on the synchronizer stage [$last getName]"
     }
+    puts "chain $chain: $length flops, $buffers buffers (at most $longest on a hop), $latches lockup latches"
     lappend lengths $length
     incr chained $length
   }
@@ -314,6 +395,10 @@ proc check_chains {partitions} {
   }
   puts "own flops in each chain: $lengths"
   check_faults scan_chains_broken $broken
+
+  # Every stage must invert once, from QN, as the chain report and the scan flush take it, so an odd number of
+  # inverters on a hop fails.
+  check_faults scan_hops_inverted $inverting
   check scan_flops_unchained [expr {$flops - $chained}] max 0 "($chained of $flops scan flops of the level in 8 chains)"
 }
 

@@ -6,6 +6,8 @@ CHECK_CORES ?= 2
 need_odb = @test -f $(2)/$(3).odb || { echo "CHECK database_$(1) missing max 0 FAIL (no $(2)/$(3).odb)"; exit 1; }
 PART_CHECKS = $(ORFS_PART) NUM_CORES=$(CHECK_CORES) LOG_DIR=$(abspath $(CHECKS_DIR))/logs/ceq_part CHECK_STAGE=$(CHECK_STAGE)
 TOP_CHECKS = $(ORFS_TOP) NUM_CORES=$(CHECK_CORES) LOG_DIR=$(abspath $(CHECKS_DIR))/logs/ceq_top CHECK_STAGE=$(CHECK_STAGE)
+# the clock check takes the partition's insertion delay from the routed view that the top's tree was built with
+TOP_CLOCK_CHECKS = $(ORFS_TOP_CLOCKED) NUM_CORES=$(CHECK_CORES) LOG_DIR=$(abspath $(CHECKS_DIR))/logs/ceq_top
 
 .PHONY: own-checks check-xprop check-fullslot check-scan-part check-scan-top check-flat-timing check-floorplan-part \
 	check-floorplan-top check-clock-pins check-bad-inputs check-floorplan-bad check-clock-pins-bad
@@ -33,7 +35,7 @@ check-floorplan-top:
 # clock arrival at the partition pins, once the top's tree is built
 check-clock-pins:
 	$(call need_odb,ceq_top,$(TOP_RESULTS),$(CLOCK_STAGE))
-	$(TOP_CHECKS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_pins.tcl RUN_LOG_NAME_STEM=check_clock_pins_$(CLOCK_STAGE) \
+	$(TOP_CLOCK_CHECKS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_pins.tcl RUN_LOG_NAME_STEM=check_clock_pins_$(CLOCK_STAGE) \
 		CHECK_STAGE=$(CLOCK_STAGE)
 
 # scan shift through every chain of each level's netlist, written from its database
@@ -52,7 +54,8 @@ check-scan-top: check-scan-part
 		--report $(PART_REPORTS)/scan_chains.txt:4 $(CHECKS_DIR)/netlists/ceq_top.v $(CHECKS_DIR)/netlists/ceq_part.v
 
 # Flat timing across the hierarchy from the final netlists and parasitics that signoff writes for each level, one
-# corner and mode a session. The RAM views are typical only, so these figures are estimates.
+# corner and mode a session. Sign-off names its ASAP7 corners SS and FF. The RAM views are typical only, so these
+# figures are estimates.
 FLAT_OUT ?= build/signoff
 FLAT_MACRO_LIBS = build/macros/lib/fakeram_256x128.lib build/macros/lib/fakeram_256x64.lib \
 	build/macros/lib/fakeregfile_128x64.lib
@@ -61,15 +64,15 @@ FLAT_FIGURES = unannotated_nets unconstrained setup_wns setup_tns hold_wns hold_
 check-flat-timing:
 	@result=0; \
 	for corner in slow fast; do \
-	  case $$corner in slow) kit=WC_NLDM_LIB_FILES ;; fast) kit=BC_NLDM_LIB_FILES ;; esac; \
+	  case $$corner in slow) kit=WC_NLDM_LIB_FILES spef=SS ;; fast) kit=BC_NLDM_LIB_FILES spef=FF ;; esac; \
 	  libs="$$($(ORFS_TOP) print-$$kit | sed "s/^$$kit: *//") $(FLAT_MACRO_LIBS)"; \
 	  for mode in func shift; do \
 	    mkdir -p $(CHECKS_DIR)/flat; \
 	    log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=ceq_top FLAT_LIBS="$$libs" \
 	    FLAT_NETLISTS="$(FLAT_OUT)/ceq_part/layout/final.v $(FLAT_OUT)/ceq_top/layout/final.v" \
-	    FLAT_TOP_SPEF=$(FLAT_OUT)/ceq_top/parasitics/$$corner.spef \
-	    FLAT_PART_SPEF=$(FLAT_OUT)/ceq_part/parasitics/$$corner.spef \
+	    FLAT_TOP_SPEF=$(FLAT_OUT)/ceq_top/parasitics/$$spef.spef \
+	    FLAT_PART_SPEF=$(FLAT_OUT)/ceq_part/parasitics/$$spef.spef \
 	    FLAT_PARTITIONS="u_part0 u_part1 u_part2 u_part3" FLAT_SDC=flow/ceq_top/$$mode.sdc \
 	    timeout 3600 sta -no_init -exit -threads 2 scripts/flat_timing.tcl >$$log 2>&1; \
 	    grep -E '^(flat timing|[0-9]+ boundary|[0-9]+ drivers)' $$log; \
@@ -111,12 +114,13 @@ check-bad-inputs:
 check-floorplan-bad:
 	$(call need_odb,ceq_part,$(PART_RESULTS),$(CHECK_STAGE))
 	scripts/expect_fail.sh $(BAD_OUT)/floorplan.log slvt_share_ceq_part macro_pins_facing_out_ceq_part \
-		pins_out_of_order_ceq_part signal_layer_top_ceq_part scan_chains_broken_ceq_part withdrawn_shape_ceq_part -- \
+		pins_out_of_order_ceq_part signal_layer_top_ceq_part scan_chains_broken_ceq_part scan_hops_inverted_ceq_part \
+		withdrawn_shape_ceq_part -- \
 		$(PART_CHECKS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
 		CHECK_DAMAGE=$(CURDIR)/$(BAD)/bad_floorplan/damage.tcl
 
 check-clock-pins-bad:
 	$(call need_odb,ceq_top,$(TOP_RESULTS),$(CLOCK_STAGE))
 	scripts/expect_fail.sh $(BAD_OUT)/clock_pins.log clock_skew_partition_pins_slow clock_balance_u_part2_slow -- \
-		$(TOP_CHECKS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_pins.tcl RUN_LOG_NAME_STEM=check_clock_pins_bad \
+		$(TOP_CLOCK_CHECKS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_pins.tcl RUN_LOG_NAME_STEM=check_clock_pins_bad \
 		CHECK_STAGE=$(CLOCK_STAGE) CHECK_DAMAGE=$(CURDIR)/$(BAD)/bad_clock_pins/damage.tcl

@@ -30,7 +30,8 @@ for file in "${netlists[@]}"; do
   [ -s "$file" ] || fail missing "no netlist $file"
 done
 
-# chain lengths: each report's chain i, times its copies
+# Chain lengths: each report's chain i, times its copies. A partition's report gives "chain N length L", the top's
+# gives "chain N" and then a line for each clock's segment ("core_clk segment, K flops, then u_part0").
 declare -a lengths=(0 0 0 0 0 0 0 0)
 for entry in "${reports[@]}"; do
   report=${entry%%:*}
@@ -41,7 +42,15 @@ for entry in "${reports[@]}"; do
   while read -r chain length; do
     lengths[$chain]=$((lengths[$chain] + copies * length))
     found=$((found + 1))
-  done < <(awk '$1 == "chain" && $3 == "length" && $2 ~ /^[0-7]$/ && $4 ~ /^[0-9]+$/ { print $2, $4 }' "$report")
+  done < <(awk '
+    function close_chain() {
+      if (chain != "") print chain, sum
+      chain = ""
+    }
+    $1 == "chain" && $2 ~ /^[0-7]$/ && NF == 4 && $3 == "length" && $4 ~ /^[0-9]+$/ { close_chain(); print $2, $4; next }
+    $1 == "chain" && $2 ~ /^[0-7]$/ && NF == 2 { close_chain(); chain = $2; sum = 0; next }
+    chain != "" && $2 == "segment," && $3 ~ /^[0-9]+$/ && $4 == "flops," { sum += $3 }
+    END { close_chain() }' "$report")
   [ $found -eq 8 ] || fail unparsed "$report gives $found of 8 chain lengths"
 done
 chained=0

@@ -38,12 +38,49 @@ set pin [lindex [[$block findBTerm wt_done] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 odb::dbBox_create $pin [[ord::get_db_tech] findLayer M7] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 
-# chain 3 cut at its first flop
-foreach iterm [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    $iterm disconnect
+# the next scan input after a net, behind the buffers that repair may have put on the hop
+proc scan_input_after {start} {
+  set nets [list $start]
+  while {[llength $nets]} {
+    set ahead {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+          lappend ahead [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $ahead
+  }
+  error "no scan input after net [$start getName]"
+}
+
+proc scan_input_at {chain position} {
+  set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+  for {set flop 1} {1} {incr flop} {
+    set input [scan_input_after $net]
+    if {$flop == $position} {
+      return $input
+    }
+    set net [[[$input getInst] findITerm QN] getNet]
   }
 }
+
+# chain 3 cut at its first flop and chain 6 at its 1000th
+[scan_input_at 3 1] disconnect
+[scan_input_at 6 1000] disconnect
+
+# an inverter ahead of the 10th flop of chain 5
+set input [scan_input_at 5 10]
+set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] damage_inverter]
+[$inverter findITerm A] connect [$input getNet]
+set inverted [odb::dbNet_create $block damage_inverted]
+[$inverter findITerm Y] connect $inverted
+$input disconnect
+$input connect $inverted
 
 # the withdrawn shape read in
 read_lef $::env(PLATFORM_DIR)/lef/fakeram7_256x256.lef
