@@ -106,5 +106,15 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not routed in detail
      - 25,716 at synthesis (partitions aside), 43,249 after global route
      - 9,588 at synthesis with the reorder RAMs
+   * - top route-3
+     - ceq_top
+     - global route, hold repaired (reorder RAMs and partition pins on the register tree)
+     - +13.6 at global route (+85.1 placed)
+     - 0.0
+     - +10.0 after repair at global route (-80.1 at the tree before repair)
+     - 0 at global route
+     - not routed in detail
+     - 25,716 at synthesis (partitions aside), 37,097 after global route
+     - 5,648 after global route
 
 The picture runs/images/ceq_part_place.png is written by flow/save_image.tcl from the detailed placement of trial-3, each unit in its own highlight colour: the weight engine fills the north and middle of the partition around the five RAMs, and the input buffer, front end, accumulator, lanes and return lie along the south edge next to their pins.

@@ -211,17 +211,43 @@ proc delay_after {iterm count} {
   delay_ahead_net $output $net [$iterm getInst] $count
 }
 
-proc ungated_net {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
+# top registers behind a pin, through at most three cells of logic
+proc registers_before {net depth} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+    return {}
   }
-  return 1
+  if {[regexp {^(SDFH|DFF)} [[$driver getMaster] getName]]} {
+    return [list $driver]
+  }
+  set found {}
+  if {$depth < 3} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend found {*}[registers_before [$iterm getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
 }
 
+# the ungated nets above a register's clock net, nearest first, ending at the clock port's net
+proc ungated_above {net} {
+  set nets {}
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [clock_input $driver] eq "NULL"} {
+      return {}
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set nets {}
+    } else {
+      lappend nets $net
+    }
+    set net [[clock_input $driver] getNet]
+  }
+  return $nets
+}
 
 set ::clock_block [ord::get_db_block]
 set ::clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]

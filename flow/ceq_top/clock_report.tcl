@@ -59,5 +59,27 @@ foreach partition [lsort $partitions] {
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
 }
+
+# the reorder RAMs run ahead of the registers that drive them, which covers their inputs' hold
+puts $report ""
+puts $report "reorder RAM clock pin against the mean of the registers that drive its inputs, ps"
+puts $report [format "%-12s %-6s %8s %10s %8s" RAM corner pin registers ahead]
+foreach pin $::ram_clock_pins {
+  set ram [$pin getInst]
+  set drivers {}
+  foreach iterm [$ram getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend drivers {*}[registers_before $net 0]
+    }
+  }
+  set drivers [lsort -unique $drivers]
+  foreach corner $::env(CORNERS) {
+    set arrival [clock_arrival $ram clk $corner]
+    set mean [mean [lsearch -all -inline -not -exact [lmap register $drivers { clock_arrival $register CLK $corner }] ""]]
+    puts $report [format "%-12s %-6s %8.1f %10.1f %8.1f" [lindex [split [$ram getName] /] 0] $corner $arrival $mean \
+      [expr {$mean - $arrival}]]
+  }
+}
 close $report
 puts [exec cat $::env(REPORTS_DIR)/4_cts_clock.rpt]

@@ -1,58 +1,5 @@
 set block [ord::get_db_block]
 
-# whether a clock net is driven from the clock port through buffers alone
-proc ungated {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 1
-}
-
-# each reorder RAM on the ungated leaf net of the register tree nearest its clock pin
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {![ungated $net]} {
-    continue
-  }
-  foreach load [$net getITerms] {
-    if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-      lappend leaves [list $net {*}[$inst getLocation]]
-      break
-    }
-  }
-}
-foreach pin $::ram_clock_pins {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest {}
-  set best inf
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $net
-    }
-  }
-  if {$nearest eq ""} {
-    utl::error FLW 911 "No ungated leaf of the register tree for [[$pin getInst] getName]."
-  }
-  $pin connect $nearest
-  puts "[[$pin getInst] getName]/clk on [$nearest getName], [format %.1f [ord::dbu_to_microns $best]] um from its buffer"
-}
-
 source [file join [file dirname [info script]] clock_balance.tcl]
 detailed_placement -max_displacement $::env(PARTITION_REACH)
 
@@ -63,7 +10,9 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_report.tcl]
 
 # Repeaters that placement put on long scan hops serve no other load. They come off ahead of the reorder, which
-# follows a hop through a few buffers only, and the hops that stay long are buffered again at global routing.
+# follows a hop through a few buffers only, and the hops that stay long are buffered again at global routing. A hop
+# that leaves a partition keeps its repeaters, because the reorder leaves it as it is and the timing repair does not
+# buffer a partition's output.
 proc scan_only {net} {
   if {$net eq "NULL"} {
     return 0
@@ -84,13 +33,31 @@ proc scan_only {net} {
   }
   return 1
 }
+
+proc from_partition {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]] || [string match clock* [$inst getName]]} {
     continue
   }
   set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || ![scan_only $output]} {
+  if {$output eq "NULL" || ![scan_only $output] || [from_partition [[$inst findITerm A] getNet]]} {
     continue
   }
   set input [[$inst findITerm A] getNet]
@@ -110,19 +77,8 @@ foreach inst [$block getInsts] {
 }
 puts "scan hops: $removed repeaters removed"
 
-# Scan chains in the order of the tree, so that most shift hops share their whole clock path. The reorder ends by
-# reading the hold slack at each chain's head, and chain 0 starts in the cfg_clk segment, where the core_clk input
-# delay of scan_in[0] gives no hold path. That read fails after the chains are restitched, so this one failure is
-# reported and the flow goes on with the hold repair below.
-if {[catch {source [file join [file dirname [info script]] .. scan_reorder.tcl]} message]} {
-  if {$message ne "STA-2200"} {
-    error $message $::errorInfo
-  }
-  utl::warn FLW 913 "Scan reorder stopped at the chain heads' delay cells: $message"
-  global_connect
-  detailed_placement -max_displacement $::env(PARTITION_REACH)
-  estimate_parasitics -placement
-}
+# scan chains in the order of the tree, so that most shift hops share their whole clock path
+source [file join [file dirname [info script]] scan_order.tcl]
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 

@@ -150,16 +150,14 @@ set port_x [ord::dbu_to_microns [[[lindex [$core_net getBTerms] 0] getBBox] xMin
 set root [clock_buffer clock_root $core_net $port_x [expr {$margin + 1.0}]]
 clock_trunk clock_trunk $root $port_x [expr {$margin + 1.0}] $taps $trunk_y
 
-# partition trunk to the four clock pins, from a root of its own beside the register root, each pin's last buffer
-# just below it
-set pins {}
+# Each partition's clock pin gets one buffer just below it, on the register root until clock_balance.tcl hangs it on
+# the register tree, at the point whose arrival is the partition's insertion delay ahead of the top registers.
 foreach pin $::partition_clock_pins {
   lassign [$pin getAvgXY] found x y
-  lappend pins [list [[$pin getInst] getName] [ord::dbu_to_microns $x] [expr {$part_y - 3.0}] [dict create "" [list $pin]]]
+  set output [clock_buffer clock_partition $root [ord::dbu_to_microns $x] [expr {$part_y - 3.0}]]
+  $pin connect $output
+  dict set ::clock_taps [[$pin getInst] getName] $output
 }
-set pins [lsort -real -index 1 $pins]
-set root [clock_buffer clock_partition $core_net [expr {$port_x + 2.0}] [expr {$margin + 1.0}]]
-clock_trunk clock_partition $root [expr {$port_x + 2.0}] [expr {$margin + 1.0}] $pins $trunk_y
 
 puts "clock trunk: [llength $taps] register taps, [dict size $::clock_taps] tap nets with the partition pins,\
   $::clock_count buffers"
