@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's own hazards. Each row gives the failing case, its severity, the fix in the plan or the reason for none, and the test or run that covers it. Rows R12 to R14 were found while building, and rows R15 to R19 by a second reading of the plan against the requirements.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's own hazards. Each row gives the failing case, its severity, the fix in the plan or the reason for none, and the test or run that covers it. Rows R12 to R14 were found while building, rows R15 to R19 by a second reading of the plan against the requirements, and row R20 by a bench run written after it.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,8 @@ The plan was reviewed before design work by working concrete cases through it: a
      - serious
      - none needed: the residual comes from second differences over the PRB's own 12 REs (a fit linear across the PRB, independent of the smoother, which alone uses the neighbour pairs), so the scale is exact at every layer count and at the band edges
      - ``make quality``: the stored covariance diagonal against injected white noise, at 1 and 4 layers, with a linear and a curved channel, over the whole band and at its first and last PRB
+   * - R20
+     - A slot that starts while two earlier slots still wait for weights (short slots with an ingress pause) took the performance counter's oldest window, so that slot's figures were never reported, and its late weight pulses were counted to the next slot, which could then complete early with too small a latency.
+     - minor
+     - three measurement windows; a fourth open slot drops the oldest, whose outstanding pulses are counted off per partition before any window takes them, and each window keeps the cycle of its own last pulse, so a younger slot that completes first is not measured late
+     - ``test=short_slots``: three slots open at once, every slot's figures checked after its last PRB; seen to fail on the two-window counter

@@ -269,7 +269,7 @@ Address bits 1 and 0 are ignored. Unmapped addresses read 0 and ignore writes, a
 
 ``STATUS`` bit 0 is set by a commit write and cleared when the core reports that the last commit has applied. Bits 12 to 8 and bit 16 are the core's report, which reaches the register port within about 10 ``cfg_clk`` cycles of the slot start.
 
-The weight latency of a slot counts from the cycle in which the last beat of its DMRS symbol would have been accepted without stalls (the cycle of the first accepted DMRS beat plus 12 N_PRB - 1) to the cycle in which the last weight of any PRB of that slot is written. ``WEIGHT_LATENCY`` and ``WEIGHT_SPAN`` are updated when all N_PRB PRBs of a slot have their weights, and reach the register port within about 10 ``cfg_clk`` cycles. A ``core_rst_n`` leaves them as they were. After a ``cfg_rst_n`` they read 0 until a slot that started after the reset has all its weights, because measurements in progress at the reset are dropped.
+The weight latency of a slot counts from the cycle in which the last beat of its DMRS symbol would have been accepted without stalls (the cycle of the first accepted DMRS beat plus 12 N_PRB - 1) to the cycle in which the last weight of any PRB of that slot is written. ``WEIGHT_LATENCY`` and ``WEIGHT_SPAN`` are updated when all N_PRB PRBs of a slot have their weights, in slot order, and reach the register port within about 10 ``cfg_clk`` cycles. Three slots can be measured at once. A slot that starts while three earlier slots still wait for weights ends the measurement of the oldest of them, whose figures are then never reported; this needs slots far shorter than 14 symbols. A ``core_rst_n`` leaves them as they were. After a ``cfg_rst_n`` they read 0 until a slot that started after the reset has all its weights, because measurements in progress at the reset are dropped.
 
 Requests that meet on one resource have these outcomes.
 

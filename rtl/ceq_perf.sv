@@ -13,63 +13,115 @@ module ceq_perf (
   output logic [1:0]  measure
 );
 
-  // two windows, each following one slot whose weights are not yet complete
-  logic        open [2];
-  logic [20:0] elapsed [2];
-  logic [11:0] offset [2];
-  logic [27:0] target [2];
-  logic [27:0] count [2];
-  logic [20:0] first_done [2];
-  logic [20:0] last_done [2];
-  logic        oldest;
+  // three windows in a ring from oldest, each following one slot whose weights are not yet complete
+  logic        open [3];
+  logic [20:0] elapsed [3];
+  logic [11:0] offset [3];
+  logic [27:0] target [3];
+  logic [27:0] count [3];
+  logic [20:0] first_done [3];
+  logic [20:0] last_done [3];
+  logic [20:0] finish [3];
+  logic [1:0]  oldest;
 
-  logic        newest;
-  logic [3:0]  to_oldest;
-  logic [3:0]  to_newest;
-  logic [3:0]  taken [2];
+  // weight pulses still owed by each partition to slots whose measurement was dropped
+  logic [9:0]  skip [4];
+  logic [9:0]  skip_next [4];
+
+  logic [1:0]  position [3];
+  logic [3:0]  need [3];
+  logic [3:0]  taken [3];
+  logic [3:0]  to_skip;
   logic        complete;
-  logic        still_open [2];
-  logic        oldest_next;
-  logic [1:0]  start;
+  logic        drop [3];
+  logic        still_open [3];
+  logic [1:0]  open_count;
+  logic        full;
+  logic [1:0]  base;
+  logic [1:0]  fresh;
+  logic [1:0]  oldest_next;
+  logic [2:0]  start;
   logic [11:0] fresh_offset;
   logic [27:0] fresh_target;
   logic [20:0] late;
   logic [20:0] spread;
 
-  // pulse attribution
-  // a partition completes its PRBs in slot order, and its weight pulses
-  // count for the oldest open slot until that slot has all of its PRBs
-  assign newest = !oldest;
+  function automatic logic [1:0] ring(input logic [1:0] from, input logic [1:0] step);
+    logic [2:0] sum;
+    sum = 3'(from) + 3'(step);
+    return sum >= 3'd3 ? 2'(sum - 3'd3) : 2'(sum);
+  endfunction
 
+  // pulse attribution
+  // a partition completes its PRBs in slot order, so its weight pulses first pay what it owes to dropped slots,
+  // then count for the oldest open window that still needs PRBs from it
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      to_oldest[p] = done[p] && open[oldest] && count[oldest][7*p +: 7] != target[oldest][7*p +: 7];
-      to_newest[p] = done[p] && !to_oldest[p] && open[newest] && count[newest][7*p +: 7] != target[newest][7*p +: 7];
+    for (int w = 0; w < 3; w++) begin
+      position[w] = ring(2'(w), 2'd3 - oldest);
+      for (int p = 0; p < 4; p++)
+        need[w][p] = open[w] && count[w][7*p +: 7] != target[w][7*p +: 7];
+    end
+
+    for (int p = 0; p < 4; p++)
+      to_skip[p] = done[p] && skip[p] != 10'd0;
+
+    for (int w = 0; w < 3; w++) begin
+      for (int p = 0; p < 4; p++) begin
+        taken[w][p] = done[p] && skip[p] == 10'd0 && need[w][p];
+        for (int v = 0; v < 3; v++) begin
+          if (v != w && position[v] < position[w] && need[v][p])
+            taken[w][p] = 1'b0;
+        end
+      end
     end
   end
 
-  assign taken[0] = oldest ? to_newest : to_oldest;
-  assign taken[1] = oldest ? to_oldest : to_newest;
   assign complete = open[oldest] && count[oldest] == target[oldest];
 
   // window allocation
-  // a third open slot drops the oldest, and a restart of the register port
-  // drops both, which keeps figures of older slots out of the reset registers
+  // a fourth open slot drops the oldest window, and a restart of the register port drops them all, which keeps
+  // figures of older slots out of the reset registers; what the dropped windows still expect goes to skip
   always_comb begin
-    for (int w = 0; w < 2; w++)
-      still_open[w] = open[w] && !(complete && 1'(w) == oldest) && !restart;
+    open_count = 2'd0;
+    for (int w = 0; w < 3; w++) begin
+      still_open[w] = open[w] && !(complete && 2'(w) == oldest) && !restart;
+      open_count = open_count + 2'(still_open[w]);
+    end
 
-    oldest_next = complete ? newest : oldest;
-    start = 2'b00;
-    if (slot_begin) begin
-      if (!still_open[oldest_next]) begin
-        start[oldest_next] = 1'b1;
-      end else if (!still_open[!oldest_next]) begin
-        start[!oldest_next] = 1'b1;
-      end else begin
-        start[oldest_next] = 1'b1;
-        oldest_next = !oldest_next;
+    full = open[0] && open[1] && open[2] && !complete && !restart;
+    base = complete ? ring(oldest, 2'd1) : oldest;
+    fresh = full ? base : ring(base, open_count);
+    oldest_next = slot_begin && full ? ring(base, 2'd1) : base;
+
+    for (int w = 0; w < 3; w++) begin
+      start[w] = slot_begin && fresh == 2'(w);
+      drop[w] = (restart && open[w] && !(complete && 2'(w) == oldest)) || (slot_begin && full && base == 2'(w));
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      skip_next[p] = skip[p] - 10'(to_skip[p]);
+      for (int w = 0; w < 3; w++) begin
+        if (drop[w])
+          skip_next[p] = skip_next[p] + 10'(target[w][7*p +: 7]) - 10'(count[w][7*p +: 7]) - 10'(taken[w][p]);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int w = 0; w < 3; w++)
+        open[w] <= 1'b0;
+      for (int p = 0; p < 4; p++)
+        skip[p] <= 10'd0;
+      oldest <= 2'd0;
+    end else begin
+      for (int w = 0; w < 3; w++)
+        open[w] <= (still_open[w] && !drop[w]) || start[w];
+      for (int p = 0; p < 4; p++)
+        skip[p] <= skip_next[p];
+      oldest <= oldest_next;
     end
   end
 
@@ -79,31 +131,22 @@ module ceq_perf (
       fresh_target[7*p +: 7] = 7'((slot_prbs + 9'd3 - 9'(p)) >> 2);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      open[0] <= 1'b0;
-      open[1] <= 1'b0;
-      oldest <= 1'b0;
-    end else begin
-      open[0] <= still_open[0] || start[0];
-      open[1] <= still_open[1] || start[1];
-      oldest <= oldest_next;
-    end
-  end
-
   // window contents
   always_ff @(posedge clk) begin
-    for (int w = 0; w < 2; w++) begin
+    for (int w = 0; w < 3; w++) begin
       if (start[w]) begin
         elapsed[w] <= 21'd0;
         offset[w] <= fresh_offset;
         target[w] <= fresh_target;
         count[w] <= 28'd0;
+        finish[w] <= 21'd0;
       end else begin
         if (elapsed[w] != '1)
           elapsed[w] <= elapsed[w] + 21'd1;
         for (int p = 0; p < 4; p++)
           count[w][7*p +: 7] <= count[w][7*p +: 7] + 7'(taken[w][p]);
+        if (taken[w] != 4'b0000)
+          finish[w] <= elapsed[w];
         if (taken[w][0] && count[w][6:0] == 7'd0)
           first_done[w] <= elapsed[w];
         if (taken[w][0])
@@ -113,8 +156,8 @@ module ceq_perf (
   end
 
   // figures of the completed slot
-  // the last counted pulse came one cycle before completion is seen
-  assign late = elapsed[oldest] - 21'(offset[oldest]) - 21'd1;
+  // a younger window can complete while the oldest waits, so the latency comes from its own last pulse
+  assign late = finish[oldest] - 21'(offset[oldest]);
   assign spread = last_done[oldest] - first_done[oldest];
 
   always_ff @(posedge clk) begin
@@ -124,9 +167,9 @@ module ceq_perf (
       span_prbs <= 8'd0;
       measure <= 2'd0;
     end else if (complete) begin
-      if (elapsed[oldest] <= 21'(offset[oldest]))
+      if (finish[oldest] <= 21'(offset[oldest]))
         latency <= 20'd0;
-      else if (late[20] || elapsed[oldest] == '1)
+      else if (late[20] || finish[oldest] == '1)
         latency <= '1;
       else
         latency <= late[19:0];

@@ -132,6 +132,10 @@ module ceq_tb;
   int in_gap_max = 1;
   int in_gap_left = 0;
   int in_limit = -1;
+  int pause_at [$];
+  int pause_length [$];
+  int pause_next = 0;
+  int pause_left = 0;
   int next_slot = 0;
   int last_symbol_start = 0;
   int last_in_cycle = 0;
@@ -414,14 +418,20 @@ module ceq_tb;
     bit offer;
     pending = in_valid && !in_taken;
 
-    // ingress
+    // ingress, with in_valid held low for a while before some beats
+    if (!pending && pause_next < pause_at.size() && in_ptr == pause_at[pause_next]) begin
+      pause_left = pause_length[pause_next];
+      pause_next++;
+    end
+    if (pause_left > 0)
+      pause_left--;
     if (in_gap_left > 0)
       in_gap_left--;
     else if (!pending && in_gap_per_mille > 0 && ($urandom % 1000) < in_gap_per_mille)
       in_gap_left = 1 + $urandom % in_gap_max;
     if (junk_left > 0)
       offer = (pending && offered_junk) || (in_gap_left == 0 && roll(in_offer_pct));
-    else if (in_ptr < in_end && (in_limit < 0 || in_ptr < in_limit))
+    else if (in_ptr < in_end && (in_limit < 0 || in_ptr < in_limit) && pause_left == 0)
       offer = pending || (in_gap_left == 0 && roll(in_offer_pct));
     else
       offer = 0;
@@ -693,7 +703,7 @@ module ceq_tb;
     start = cycle;
     do begin
       cfg_read(ADDR_STATUS, value);
-      if (cycle - start > STATUS_WAIT * 8) begin
+      if (value[0] && cycle - start > STATUS_WAIT * 8) begin
         fail($sformatf("STATUS bit 0 still set %0d cfg_clk cycles after slot %0d started", STATUS_WAIT, k));
         break;
       end
@@ -703,32 +713,42 @@ module ceq_tb;
       fail($sformatf("STATUS reads %08h after slot %0d started, expected slot number %0d with bit 16 set", value, k, slot_ns[k]));
   endtask
 
+  // bounds that the cycles seen at the pins put on the figures of slot k; empty when they hold
+  function automatic string weight_figures_error(int k, logic [31:0] latency, logic [31:0] span);
+    int reference;
+    int count;
+    int out_bound;
+    reference = first_dmrs_cycle[k] + symbol_beats(k) - 1;
+    count = (slots[k].nprb + 3) / 4;
+    out_bound = out_ptr > slot_first_out[k] + symbol_beats(k) - 12 ? last_prb_out_cycle[k] : cycle;
+    if (latency[31:20] != 0 || span[31:28] != 0)
+      return $sformatf("unlisted bits set in WEIGHT_LATENCY %08h or WEIGHT_SPAN %08h", latency, span);
+    if (int'(latency[19:0]) <= last_dmrs_cycle[k] - reference)
+      return $sformatf("WEIGHT_LATENCY %0d of slot %0d is not after its last DMRS beat, accepted %0d cycles after the reference", latency[19:0],
+                       k, last_dmrs_cycle[k] - reference);
+    if (int'(latency[19:0]) >= out_bound - reference)
+      return $sformatf("WEIGHT_LATENCY %0d of slot %0d is not before the first egress beat of its last PRB, %0d cycles after the reference",
+                       latency[19:0], k, out_bound - reference);
+    if (int'(span[27:20]) != count)
+      return $sformatf("WEIGHT_SPAN of slot %0d counts %0d PRBs of partition 0, expected %0d", k, span[27:20], count);
+    if (count == 1 && span[19:0] != 0)
+      return $sformatf("WEIGHT_SPAN of slot %0d is %0d cycles for a single PRB", k, span[19:0]);
+    if (count > 1 && (span[19:0] == 0 || int'(span[19:0]) >= out_bound - first_dmrs_cycle[k]))
+      return $sformatf("WEIGHT_SPAN of %0d cycles is outside slot %0d", span[19:0], k);
+    return "";
+  endfunction
+
+  function automatic void check_weight_figures(int k, logic [31:0] latency, logic [31:0] span);
+    string error;
+    error = weight_figures_error(k, latency, span);
+    if (error != "")
+      fail(error);
+  endfunction
+
   task automatic read_weight_registers(output logic [31:0] latency, output logic [31:0] span);
     cfg_read(ADDR_WEIGHT_LATENCY, latency);
     cfg_read(ADDR_WEIGHT_SPAN, span);
   endtask
-
-  // bounds that the cycles seen at the pins put on the figures of slot k
-  function automatic void check_weight_figures(int k, logic [31:0] latency, logic [31:0] span);
-    int reference;
-    int count;
-    reference = first_dmrs_cycle[k] + symbol_beats(k) - 1;
-    count = (slots[k].nprb + 3) / 4;
-    if (latency[31:20] != 0 || span[31:28] != 0)
-      fail($sformatf("unlisted bits set in WEIGHT_LATENCY %08h or WEIGHT_SPAN %08h", latency, span));
-    if (int'(latency[19:0]) <= last_dmrs_cycle[k] - reference)
-      fail($sformatf("WEIGHT_LATENCY %0d of slot %0d is not after its last DMRS beat, accepted %0d cycles after the reference", latency[19:0],
-                     k, last_dmrs_cycle[k] - reference));
-    if (int'(latency[19:0]) >= last_prb_out_cycle[k] - reference)
-      fail($sformatf("WEIGHT_LATENCY %0d of slot %0d is not before the first egress beat of its last PRB, %0d cycles after the reference",
-                     latency[19:0], k, last_prb_out_cycle[k] - reference));
-    if (int'(span[27:20]) != count)
-      fail($sformatf("WEIGHT_SPAN of slot %0d counts %0d PRBs of partition 0, expected %0d", k, span[27:20], count));
-    if (count == 1 && span[19:0] != 0)
-      fail($sformatf("WEIGHT_SPAN of slot %0d is %0d cycles for a single PRB", k, span[19:0]));
-    if (count > 1 && (span[19:0] == 0 || int'(span[19:0]) >= last_prb_out_cycle[k] - first_dmrs_cycle[k]))
-      fail($sformatf("WEIGHT_SPAN of %0d cycles is outside slot %0d", span[19:0], k));
-  endfunction
 
   task automatic check_weight_registers();
     logic [31:0] latency;
@@ -737,20 +757,33 @@ module ceq_tb;
     check_weight_figures(slots.size() - 1, latency, span);
   endtask
 
-  // figures of slot k once its last PRB has left, unless a reset or the next slot's DMRS symbol came first
+  // Once the last PRB of slot k has left, the figures are those of slot k while no later slot can have
+  // all its weights, and otherwise those of slot k or of a later slot whose DMRS symbol has arrived.
   task automatic check_slot_weights(int k);
     logic [31:0] latency;
     logic [31:0] span;
     int epoch;
     int cfg_epoch_then;
+    bit later;
     epoch = core_epoch;
     cfg_epoch_then = cfg_epoch;
     while (!(out_ptr > slot_first_out[k] + symbol_beats(k) - 12 || core_epoch != epoch))
       @(sampled);
     repeat (15) @(posedge cfg_clk);
     read_weight_registers(latency, span);
-    if (core_epoch == epoch && cfg_epoch == cfg_epoch_then && in_ptr < slot_first_beat[k + 1] + symbol_beats(k + 1))
+    if (core_epoch != epoch || cfg_epoch != cfg_epoch_then)
+      return;
+    if (in_ptr < slot_first_beat[k + 1] + symbol_beats(k + 1)) begin
       check_weight_figures(k, latency, span);
+      return;
+    end
+    later = 0;
+    for (int j = k; j < next_slot && in_ptr >= slot_first_beat[j] + symbol_beats(j); j++)
+      if (weight_figures_error(j, latency, span) == "")
+        later = 1;
+    if (!later)
+      fail($sformatf("WEIGHT_LATENCY %08h and WEIGHT_SPAN %08h after the last PRB of slot %0d fit neither slot %0d nor a later one: %s", latency,
+                     span, k, k, weight_figures_error(k, latency, span)));
   endtask
 
   // ingress
@@ -829,7 +862,7 @@ module ceq_tb;
       send_beats(slot_first_beat[k], slot_first_beat[k] + 1);
       if (core_epoch != epoch)
         return;
-      if (k + 1 < slots.size() && slots[k].data_symbols > 1)
+      if (k + 1 < slots.size())
         fork
           automatic int slot = k;
           check_slot_weights(slot);
@@ -1162,10 +1195,13 @@ module ceq_tb;
     check_weight_registers();
   endtask
 
-  // three short slots held in the block with the egress stopped, and partitions idle for one or more slots
+  // three short slots held in the block with the egress stopped, and partitions idle for one or more slots;
+  // then the DMRS of PRB 1 of slot 5 is held back, so that slot 7 starts before partition 1 has the weights of slot 5
   task automatic run_short_slots();
     load_case("short");
     out_hold = 1;
+    pause_at = '{slot_first_beat[5] + 16};
+    pause_length = '{900};
     commit_slot(0, 0);
     await_commit();
     fork
