@@ -321,7 +321,9 @@ Inside the partition the four weight RAMs stand in two stacks of two at the nort
 Sizes
 ~~~~~
 
-The partition's outline follows from its synthesized area at 52% utilization (cells, taps and macros over the core) with an aspect ratio of 2.1. The first synthesis gave 22,146 um2 of cells and macros, so the core is 22,146 / 0.52 = 42,600 um2 plus the rows lost beside the macros, and the flow's floorplan made the die 149.3 x 311.1 um. The block's width is then four partitions, four channels of 10 um and the 56 um RAM column, about 691 um, and its height half of that, 345.6 um, which leaves a strip of 38.8 um below the partitions, more than the 30 um that the buses need (433 of 2,489 horizontal tracks below ``u_part3`` in top trial-1). These outlines rest on a partition five times its planned size, and are derived again when its area changes.
+The partition's outline follows from its synthesized area at 52% utilization (cells, taps and macros over the core) with an aspect ratio of 2.1. The frozen RTL gives 23,469 um2 of cells and macros at the floorplan (trial-3), so the core is 23,469 / 0.52 = 45,110 um2, and the flow's floorplan makes the partition's die 148.7 x 310.0 um with its core 1.08 um inside.
+
+The block's width is four partitions, four channels and the 56 um RAM column. Each partition's x position is rounded up to 1.728 um, the common pitch of the site and the M5 and M7 tracks, so the channels come out a little over 10 um and the RAM column starts at 637.6 um. The height is half the width, rounded up to two rows (2.16 um), which gives a die of 695.5 x 347.8 um, or 0.242 mm2. The strip below the partitions is then 35.6 um high, more than the 30 um that the buses need (433 of 2,489 horizontal tracks below ``u_part3`` in top trial-1). These outlines rest on a partition more than five times its planned size.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
@@ -332,3 +334,8 @@ Timing budget
 ~~~~~~~~~~~~~
 
 Port delays at both levels count from the mean clock arrival at the registers, so insertion delay is not part of them. The partition's ports are registered inside within one cell of the pin; of the 1.25 ns cycle across the boundary, 0.60 ns belongs to the top and 0.65 ns to the partition. The top's clock tree is balanced to the partitions' insertion delay as their abstracts give it, with at most 50 ps of skew between top and partition registers on boundary paths, and flat timing checks it. The top's ports have 500 ps of input delay (``in_*``, ``out_ready``) and 560 ps of output delay (``out_*``, ``in_ready``), and the register port 4 ns each way on ``cfg_clk``. Uncertainty is 35 ps for setup and 8 ps for hold, with 5% derates early and late at the slow corner (SS, 0.63 V, 100 C) and the fast one.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit e5ef009, the last change to rtl/, and the outlines above are derived from it. From then on a change to the RTL needs a reason from a report, a review finding or a failing test, and its commit gives that reason.
