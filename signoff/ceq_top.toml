@@ -65,13 +65,13 @@ reason = "back_seek starts one step after the step it is called from, and the fi
 
 [[coverage.exclude]]
 module = "ceq_perf"
-text = ["if (finish[oldest] <= 21'(offset[oldest]))"]
+text = ["if (finish[oldest][20] || finish[oldest] == 21'd0)"]
 reason = "the last weight of a slot needs the DMRS beats of its last PRB, and the last of them is accepted no earlier than the reference cycle (the first DMRS beat plus 12 N_PRB - 1), so a slot never completes within its offset"
 
 [[coverage.exclude]]
 module = "ceq_perf"
-text = ["if (elapsed[w] != '1)", "else if (late[20] || finish[oldest] == '1)", "if (spread[20])"]
-reason = "saturation of the 21-bit window counter and of the 20-bit figures, reached only when a slot's weights take more than 2^20 cycles (1.3 ms), far beyond any bench run"
+text = ["if (clock[w] != 21'h0fffff)", "if (spread[20])"]
+reason = "saturation of the window clock at 2^20 - 1 cycles past the reference cycle and of the span, reached only when a slot's weights take more than 2^20 cycles (1.3 ms), far beyond any bench run"
 
 [[coverage.exclude]]
 module = "ceq_reset_sync"
