@@ -338,4 +338,14 @@ Port delays at both levels count from the mean clock arrival at the registers, s
 RTL freeze
 ----------
 
-The RTL was frozen at commit e5ef009, the last change to rtl/, and the outlines above are derived from it. From then on a change to the RTL needs a reason from a report, a review finding or a failing test, and its commit gives that reason.
+The RTL was frozen at commit e5ef009, and the outlines above are derived from it. From then on a change to the RTL needs a reason from a report, a review finding or a failing test, and its commit gives that reason. These changes followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 0aba690
+     - the performance counter's windows count down and time from the reference cycle
+     - top synthesis of e5ef009 gave 29,343 cells against the size bar of 28,050 (27,082 after)
