@@ -116,5 +116,15 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not routed in detail
      - 25,716 at synthesis (partitions aside), 37,097 after global route
      - 5,648 after global route
+   * - part-route-3
+     - ceq_part
+     - detailed route, stopped in its second iteration (the first attempt ran out of memory at 42.5 GB)
+     - +5.6 at global route (part-route-2)
+     - 0.0
+     - +10.0 at global route
+     - 0 at global route
+     - 48,497 router violations after the first iteration, 36,476 reported in the second
+     - 144,314 after global route
+     - 21,044 after global route
 
 The picture runs/images/ceq_part_place.png is written by flow/save_image.tcl from the detailed placement of trial-3, each unit in its own highlight colour: the weight engine fills the north and middle of the partition around the five RAMs, and the input buffer, front end, accumulator, lanes and return lie along the south edge next to their pins.

@@ -5,7 +5,7 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 ![placed partition](runs/images/ceq_part_place.png)
 
-The design is not signed off. The RTL and the testbench are complete and pass at both levels. The partition meets its placement timing goal, and both levels have been taken through the clock tree and global route with setup and hold met and no overflow (part-route-2, top route-2), the top against placement views of the partition. Neither level has a detailed route, a GDS or a whole sign-off run yet. The partition is more than five times its planned size, and the mutation score is one short of its bar. signoff/pending lists the open items of the checks run so far.
+The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze). The partition meets its placement timing goal and has been routed globally with setup and hold met (part-route-2); its detailed route needs about 43 GB of memory and more than four hours on 8 threads, and had not finished when this state was recorded (part-route-3). The top has been taken through the clock tree and global route against placement views of the partition (top route-3) and placed again on the frozen RTL; its clock tree waits for the routed partition's views. Neither level has a GDS or a whole sign-off run yet. The partition is more than five times its planned size, which is also why its detailed route is this slow, and the mutation score is below its bar. signoff/pending lists the open items of the checks run so far.
 
 Targets
 -------
@@ -20,23 +20,23 @@ Targets
 | residual covariance | stored diagonal equal to 3/64 of the injected noise variance | within 4 standard errors at 1 and 4 layers, band edges included | `make quality` |
 | control outputs after reset | never unknown | none unknown | `make check-xprop` (Icarus, four-state) |
 | partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis | trial-3 |
-| top cells | about 14,000 (sign-off bar 28,050) | 25,716 at synthesis, partitions aside | `make synth-top` |
+| top cells | about 14,000 (sign-off bar 28,050) | 27,082 at synthesis, partitions aside | `make synth-top` on the frozen RTL |
 | core_clk at SS, partition | placed WNS no worse than -62 ps | +82.8 ps after detailed placement, +5.6 ps after global route | trial-3, part-route-2 |
-| core_clk at SS, top | placed WNS no worse than -62 ps | +74.5 ps after placement, +47.4 ps after global route | top route-2 |
-| SLVT share | at most 25% of cells | 13.9% (partition), 8.4% (top) | trial-3, top route-1 |
+| core_clk at SS, top | placed WNS no worse than -62 ps | +85.1 ps after placement, +13.6 ps after global route | top route-3 |
+| SLVT share | at most 25% of cells | 13.9% (partition), 13.0% (top) | trial-3, `make check-floorplan-top` on the frozen RTL's placement |
 | partition utilization | 52% | 51.4% after detailed placement | trial-3 |
-| outline | 2:1, long edge south | 695.5 x 347.8 um, channels 11.4 um | top route-1, `make check-floorplan-top` |
-| scan chains | every chain flushes | the 8 partition chains (2,658 or 2,659 flops) pass after their reorder along the clock tree; the top's not yet flushed | `make check-scan-part` on the clock tree of part-route-2 |
+| outline | 2:1, long edge south | 695.5 x 347.8 um, channels 10.9 um | `make check-floorplan-top` on the frozen RTL's placement |
+| scan chains | every chain flushes | the 8 partition chains (2,658 or 2,659 flops) pass on the netlist after global route; the top's chains are whole in its placement (8,888 flops in 8 chains) but not yet flushed with the partitions | `make check-scan-part` on part-route-2's global route, `make check-floorplan-top` |
 | coverage | 90% of lines and of branches | 99.4% of lines, 99.1% of branches | `signoff run --only coverage` at the top, on the RTL of trial-3 |
-| skew at the partition pins | at most 50 ps against the top's boundary registers | -23.5 to +18.7 ps at SS and FF, with an estimated partition insertion delay | top route-2 |
-| mutants | 26 of 30, and 14 of 20 in control | 25 of 30, 17 of 20 in control | `signoff run --only mutants` before the engine's timing change |
+| skew at the partition pins | at most 50 ps against the top's boundary registers | -33.7 to +19.3 ps at SS and FF, with an estimated partition insertion delay | top route-3 |
+| mutants | 26 of 30, and 14 of 20 in control | 24 of 30, 18 of 20 in control | `signoff run --only mutants` on the RTL before the performance counter's fix |
 
 The runs are listed in runs/table.rst. Figures that rest on the fakeram views (typical timing only) are estimates.
 
 Use
 ---
 
-The test command is `make ci`. It runs the model's quality test, the project's own checks on their bad inputs, the four-state RTL run, the partition's flow through placement with its checks, the floorplan check, the top's synthesis with the withdrawn-shape check and its early sign-off, the sign-off command's lock, design and bench checks at both levels, coverage and the mutation check at the top (whose draw covers the partitions' RTL too), and the partition's early sign-off, and ends with a line of passed and failed steps. `bash .ci/run` installs what it needs and runs it. It took 78 minutes at the previous landing, before coverage joined it, well over the 20 aimed at, because synthesis and placement of the 142,000-cell partition take about 50 and the mutation check 16 to 26; coverage adds about 15.
+The test command is `make ci`. It runs the model's quality test, the project's own checks on their bad inputs, the four-state RTL run, the partition's flow through placement with its checks, the floorplan check, the top's synthesis with the withdrawn-shape check and its early sign-off, the sign-off command's lock, design and bench checks at both levels, coverage and the mutation check at the top (whose draw covers the partitions' RTL too), and the partition's early sign-off, and ends with a line of passed and failed steps. `bash .ci/run` installs what it needs and runs it. It took 133 minutes at the previous landing, well over the 20 aimed at, because synthesis and placement of the 142,000-cell partition take about 80 and the mutation check 20 to 70, depending on the load.
 
 | target | what it does |
 | --- | --- |
@@ -48,7 +48,7 @@ The test command is `make ci`. It runs the model's quality test, the project's o
 | `make own-checks` | the project's own checks: scan flush, four-state run, full slot, flat timing, floorplan targets |
 | `make check-bad-inputs` | each own check on its bad input from tests/cases, passing only when the expected figures fail |
 | `make ci` | the checks that run at every landing |
-| `make signoff` | every level from a clean checkout, then `signoff run` on each level |
+| `make signoff` | every level from a clean checkout, then `signoff run` on each level and the own checks; the top is placed while the partition routes, and the partition's detailed route needs about 43 GB of memory |
 
 Required tools: the `signoff` command (version 1.6), OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME, $PDK_ROOT), Yosys with read_slang, Verilator 5, Icarus Verilog, Python 3 with NumPy. `signoff` is the project's sign-off: nothing else signs the design off.
 
