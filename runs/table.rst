@@ -126,5 +126,15 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - 48,497 router violations after the first iteration, 36,476 reported in the second
      - 144,314 after global route
      - 21,044 after global route
+   * - top place-4
+     - ceq_top
+     - detailed placement of the frozen RTL (0aba690)
+     - +102.7
+     - 0.0
+     - -6.2 (ideal clocks)
+     - no placer overflow markers
+     - not routed
+     - 27,082 at synthesis (partitions aside), 32,652 placed
+     - 9,743 at synthesis with the reorder RAMs
 
 The picture runs/images/ceq_part_place.png is written by flow/save_image.tcl from the detailed placement of trial-3, each unit in its own highlight colour: the weight engine fills the north and middle of the partition around the five RAMs, and the input buffer, front end, accumulator, lanes and return lie along the south edge next to their pins.

@@ -22,11 +22,11 @@ Targets
 | partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis | trial-3 |
 | top cells | about 14,000 (sign-off bar 28,050) | 27,082 at synthesis, partitions aside | `make synth-top` on the frozen RTL |
 | core_clk at SS, partition | placed WNS no worse than -62 ps | +82.8 ps after detailed placement, +5.6 ps after global route | trial-3, part-route-2 |
-| core_clk at SS, top | placed WNS no worse than -62 ps | +85.1 ps after placement, +13.6 ps after global route | top route-3 |
-| SLVT share | at most 25% of cells | 13.9% (partition), 13.0% (top) | trial-3, `make check-floorplan-top` on the frozen RTL's placement |
+| core_clk at SS, top | placed WNS no worse than -62 ps | +102.7 ps after placement on the frozen RTL; +13.6 ps after global route on the placement before it | `make place-top`, top route-3 |
+| SLVT share | at most 25% of cells | 13.9% (partition), 12.7% (top) | trial-3, `make check-floorplan-top` on the frozen RTL's placement |
 | partition utilization | 52% | 51.4% after detailed placement | trial-3 |
 | outline | 2:1, long edge south | 695.5 x 347.8 um, channels 10.9 um | `make check-floorplan-top` on the frozen RTL's placement |
-| scan chains | every chain flushes | the 8 partition chains (2,658 or 2,659 flops) pass on the netlist after global route; the top's chains are whole in its placement (8,888 flops in 8 chains) but not yet flushed with the partitions | `make check-scan-part` on part-route-2's global route, `make check-floorplan-top` |
+| scan chains | every chain flushes | the 8 partition chains (2,658 or 2,659 flops) pass on the netlist after global route; the top's chains are whole in its placement (8,798 flops in 8 chains) but not yet flushed with the partitions | `make check-scan-part` on part-route-2's global route, `make check-floorplan-top` |
 | coverage | 90% of lines and of branches | 99.4% of lines, 99.1% of branches | `signoff run --only coverage` at the top, on the RTL of trial-3 |
 | skew at the partition pins | at most 50 ps against the top's boundary registers | -33.7 to +19.3 ps at SS and FF, with an estimated partition insertion delay | top route-3 |
 | mutants | 26 of 30, and 14 of 20 in control | 24 of 30, 18 of 20 in control | `signoff run --only mutants` on the RTL before the performance counter's fix |
