@@ -5,9 +5,13 @@ gui::set_display_controls "Misc/Scale bar" visible true
 
 # logic of each unit in a highlight group of its own
 set group 0
-foreach unit {u_engine u_inbuf u_frontend u_cov_accum u_lanes u_return u_distributor u_rob} {
+set units {u_engine u_inbuf u_frontend u_cov_accum u_lanes u_return}
+if {[[ord::get_db_block] getName] eq "ceq_top"} {
+  set units {u_distributor u_dmrs u_rob u_egress u_perf u_regs u_xfer}
+}
+foreach unit $units {
   select -type Inst -name "$unit/*" -highlight $group
   incr group
 }
 
-save_image -width 500 $::env(IMAGE)
+save_image -width 1000 $::env(IMAGE)

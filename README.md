@@ -3,7 +3,7 @@ Mousebird-CEQ
 
 Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 MHz carrier (273 PRBs at 30 kHz) for a 64-antenna massive-MIMO receiver. It takes 8 beam ports from the beam stage upstream, estimates the channel of up to 4 layers from the front-loaded type-1 DMRS symbol of each slot, computes interference-rejecting weights for every PRB by complex Cholesky, and equalizes the data symbols with them. It is built in ASAP7 at 800 MHz as a top level (`ceq_top`) with one partition (`ceq_part`) placed four times, with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![placed partition](runs/images/ceq_part_place.png)
+![placed top level](runs/images/ceq_top_place.png)
 
 The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze). The partition meets its placement timing goal and has been routed globally with setup and hold met (part-route-2); its detailed route needs about 43 GB of memory and more than four hours on 8 threads, and had not finished when this state was recorded (part-route-3). The top has been taken through the clock tree and global route against placement views of the partition (top route-3) and placed again on the frozen RTL; its clock tree waits for the routed partition's views. Neither level has a GDS or a whole sign-off run yet. The partition is more than five times its planned size, which is also why its detailed route is this slow, and the mutation score is below its bar. signoff/pending lists the open items of the checks run so far.
 
