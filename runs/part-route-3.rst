@@ -2,8 +2,8 @@ Partition detailed route (part-route-3)
 =======================================
 
 The global-route database of part-route-2 (144,314 cells, setup +5.6 ps, hold +10.0 ps, no overflow) went into
-detailed routing with ``make route-part NUM_CORES=8``. The run did not finish in the time available, so there is no
-routed partition, GDS or view of it yet.
+detailed routing with ``make route-part NUM_CORES=8``. The run had not finished when this record was written, so there is
+no routed partition, GDS or view of it yet.
 
 First attempt
 -------------
@@ -36,7 +36,20 @@ them on M2:
    Total wire length = 939064 um.
    Total number of vias = 1662196.
 
-The second iteration ran at about 10% of the die every 10 to 12 minutes.
+The second iteration took 112 minutes (peak 44.7 GB with swap in use) and left 6,159 violations, still mostly on
+M2:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6159.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing      217    127      0    954      0     77      0     15
+   Recheck             21    531      0    346      0     34      0      0
+   Short                0    231      4    165      0     22      0      1
+   eolKeepOut           0   2175      0    336      0    172      0      9
+   [INFO DRT-0267] cpu time = 13:07:06, elapsed time = 01:51:42, memory = 40577.43 (MB), peak = 44715.56 (MB)
+
+The third iteration was running when this record was written.
 
 Cause and next step
 -------------------

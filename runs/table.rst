@@ -118,12 +118,12 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - 5,648 after global route
    * - part-route-3
      - ceq_part
-     - detailed route, stopped in its second iteration (the first attempt ran out of memory at 42.5 GB)
+     - detailed route, in its third iteration (the first attempt ran out of memory at 42.5 GB)
      - +5.6 at global route (part-route-2)
      - 0.0
      - +10.0 at global route
      - 0 at global route
-     - 48,497 router violations after the first iteration, 36,476 reported in the second
+     - 48,497 router violations after the first iteration, 6,159 after the second
      - 144,314 after global route
      - 21,044 after global route
    * - top place-4

@@ -5,7 +5,7 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 ![placed top level](runs/images/ceq_top_place.png)
 
-The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze). The partition meets its placement timing goal and has been routed globally with setup and hold met (part-route-2); its detailed route needs about 43 GB of memory and more than four hours on 8 threads, and had not finished when this state was recorded (part-route-3). The top has been taken through the clock tree and global route against placement views of the partition (top route-3) and placed again on the frozen RTL; its clock tree waits for the routed partition's views. Neither level has a GDS or a whole sign-off run yet. The partition is more than five times its planned size, which is also why its detailed route is this slow, and the mutation score is below its bar. signoff/pending lists the open items of the checks run so far.
+The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze). The partition meets its placement timing goal and has been routed globally with setup and hold met (part-route-2); its detailed route needs about 43 GB of memory and more than four hours on 8 threads, and was in its third iteration with 6,159 violations left when this state was recorded (part-route-3). The top has been taken through the clock tree and global route against placement views of the partition (top route-3) and placed again on the frozen RTL; its clock tree waits for the routed partition's views. Neither level has a GDS or a whole sign-off run yet. The partition is more than five times its planned size, which is also why its detailed route is this slow, and the mutation score is below its bar. signoff/pending lists the open items of the checks run so far.
 
 Targets
 -------
