@@ -9,7 +9,8 @@ $(PART)/cts.stamp: FORCE | $(PART)/place.stamp
 		flow/ceq_part/cts.tcl flow/scan_reorder.tcl
 
 $(PART)/route.stamp: FORCE | $(PART)/cts.stamp
-	@echo | flow/stamp.sh $@ $(PART)/cts.stamp flow/ceq_part/global_route.tcl
+	@echo | flow/stamp.sh $@ $(PART)/cts.stamp flow/ceq_part/global_route_prepare.tcl \
+		flow/ceq_part/global_route.tcl
 
 $(PART)/finish.stamp: FORCE | $(PART)/route.stamp
 	@echo | flow/stamp.sh $@ $(PART)/route.stamp flow/ceq_part/final_report.tcl flow/ceq_part/final_summary.tcl

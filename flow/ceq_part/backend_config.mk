@@ -17,6 +17,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/ceq_part/cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ceq_part/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ceq_part/global_route.tcl
 
 # finishing: the fakeram and fakeregfile shapes have no layout
