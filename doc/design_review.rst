@@ -111,4 +111,4 @@ The plan was reviewed before design work by working concrete cases through it: a
      - A slot that starts while two earlier slots still wait for weights (short slots with an ingress pause) took the performance counter's oldest window, so that slot's figures were never reported, and its late weight pulses were counted to the next slot, which could then complete early with too small a latency.
      - minor
      - three measurement windows; a fourth open slot drops the oldest, whose outstanding pulses are counted off per partition before any window takes them, and each window keeps the cycle of its own last pulse, so a younger slot that completes first is not measured late
-     - ``test=short_slots``: three slots open at once, every slot's figures checked after its last PRB; seen to fail on the two-window counter
+     - ``test=short_slots``: three slots open at once, every slot's figures checked after its last PRB, and the DMRS of the last slot held back for 2,000 cycles so that its latency exceeds the earlier slots' and the last read must show its figures; seen to fail on the two-window counter and on an open-window count that loses one of two waiting slots

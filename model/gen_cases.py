@@ -73,6 +73,8 @@ def cases(rng):
             slot(2, 3, 1, slot_start=19, first_crb=9, interferer=0.5, **short),
             slot(1, 1, 1, slot_start=19, first_crb=2, level=0.25, **short),
             slot(8, 4, 1, slot_start=19, first_crb=1, interferer=0.5, **short),
+            # one layer in every partition, which no other case gives partitions 1 to 3
+            slot(8, 1, 1, slot_start=19, first_crb=40, interferer=0.5, **short),
             # the bench holds back the DMRS of PRB 1 in the next slot, so that the last slot starts while
             # partition 1 still works on it; the last two slots have the same settings, so no commit delays the last
             slot(2, 4, 1, slot_start=19, first_crb=5, **short),

@@ -773,6 +773,8 @@ module ceq_tb;
     read_weight_registers(latency, span);
     if (core_epoch != epoch || cfg_epoch != cfg_epoch_then)
       return;
+    $display("after the last PRB of slot %0d: WEIGHT_LATENCY %0d, WEIGHT_SPAN %0d cycles over %0d PRBs", k, latency[19:0], span[19:0],
+             span[27:20]);
     if (in_ptr < slot_first_beat[k + 1] + symbol_beats(k + 1)) begin
       check_weight_figures(k, latency, span);
       return;
@@ -1196,12 +1198,15 @@ module ceq_tb;
   endtask
 
   // three short slots held in the block with the egress stopped, and partitions idle for one or more slots;
-  // then the DMRS of PRB 1 of slot 5 is held back, so that slot 7 starts before partition 1 has the weights of slot 5
+  // then the DMRS of PRB 1 of slot 6 is held back, so that slot 8 starts before partition 1 has the weights of slot 6
   task automatic run_short_slots();
     load_case("short");
     out_hold = 1;
-    pause_at = '{slot_first_beat[5] + 16};
-    pause_length = '{900};
+
+    // Slot 8's own DMRS is held back too. The stall counts in its weight latency, which then exceeds that
+    // of slots 6 and 7, so the last read tells its figures from theirs.
+    pause_at = '{slot_first_beat[6] + 16, slot_first_beat[8] + 6};
+    pause_length = '{900, 2000};
     commit_slot(0, 0);
     await_commit();
     fork

@@ -29,7 +29,7 @@ Targets
 | scan chains | every chain flushes | the 8 partition chains (2,658 or 2,659 flops) pass on the netlist after global route; the top's chains are whole in its placement (8,798 flops in 8 chains) but not yet flushed with the partitions | `make check-scan-part` on part-route-2's global route, `make check-floorplan-top` |
 | coverage | 90% of lines and of branches | 99.5% of lines, 99.0% of branches | `signoff run --only coverage` at the top, on the frozen RTL with its later change |
 | skew at the partition pins | at most 50 ps against the top's boundary registers | -33.7 to +19.3 ps at SS and FF, with an estimated partition insertion delay | top route-3 |
-| mutants | 26 of 30, and 14 of 20 in control | 24 of 30, 18 of 20 in control | `signoff run --only mutants` on the frozen RTL with its later change |
+| mutants | 26 of 30, and 14 of 20 in control | 25 of 30, 18 of 20 in control; the five survivors are unreachable from the ports (signoff/pending) | `signoff run --only mutants` on the frozen RTL with its later change, bench with the held-back last slot of `test=short_slots` |
 
 The runs are listed in runs/table.rst. Figures that rest on the fakeram views (typical timing only) are estimates.
 
