@@ -284,6 +284,15 @@ foreach flops $new_segments input $segment_inputs end $segment_ends {
   $end connect $previous
 }
 
+# The stitch named each chain's last net after its scan_out port. A net that keeps the name once the port has moved
+# would be written into the netlist as the port itself, so it is renamed.
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[string map {\[ _ \] {}} [$bterm getName]]_old_end"
+  }
+}
+
 # buffers that served only an old scan hop
 set removed 0
 foreach inst [lreverse $scan_buffers] {

@@ -1,6 +1,9 @@
 include = "signoff/ceq_part.limits.toml"
 design = "designs/ceq_part.json"
 
+# 144,000 cells, four copies in the bench's netlist runs
+patience = 4
+
 [files]
 synth = "build/ceq_part/results/asap7/ceq_part/base/1_2_yosys.v"
 odb = "build/ceq_part/results/asap7/ceq_part/base/6_final.odb"
@@ -46,6 +49,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer or other logic that test mode changes; its clock gates take their test enable from scan_en, and its resets come from the top's synchronizers"
 
 # coverage points out of reach of the bench
 [[coverage.exclude]]

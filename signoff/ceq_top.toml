@@ -1,6 +1,9 @@
 include = "signoff/ceq_top.limits.toml"
 design = "designs/ceq_top.json"
 
+# the GDS holds four copies of the 144,000-cell partition
+patience = 4
+
 # build folders of the top and of the partition whose views it was built with (-D top=... -D part=...)
 [vars]
 top = "build/ceq_top"
