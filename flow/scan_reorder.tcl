@@ -333,6 +333,32 @@ if {$listed != [dict size $renamed]} {
 puts [format "scan reorder: %d flops in %d segments, hops within one clock leaf %d of %d before, %d after,\
   %d scan buffers removed" [dict size $renamed] [llength $segments] $shared_before $hops $shared_after $removed]
 
+# A chain's last flop can also feed logic, and every port needs a buffer of its own, so each scan_out port that is
+# not driven by a buffer alone gets one at its pin.
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core_bottom [[$block getCoreArea] yMin]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match scan_out* [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set cell [odb::dbInst_create $block $port_master scan_port_$port_buffers]
+  set output [odb::dbNet_create $block scan_port_${port_buffers}_net]
+  $bterm disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  $bterm connect $output
+  $cell setLocation [[$bterm getBBox] xMin] $core_bottom
+  $cell setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "scan reorder: $port_buffers scan_out ports buffered"
+
 # The scan inputs have a hold budget of 0 ps from the mean clock arrival, which the first flop of a chain misses by
 # its lateness and the clock derates, and hold repair does not mend them. Each chain head that misses gets up to two
 # delay cells, so that the floorplan check still finds the chain within three buffers of the port.

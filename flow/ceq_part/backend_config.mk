@@ -12,6 +12,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/ceq_part/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/ceq_part/cts.tcl
 
+# Repair leaves slew margin, because the extracted slew of the routed partition reached 0.40 ns on 40 pins against
+# the limit of 0.32 ns (part-route-4).
+export SLEW_MARGIN = 30
+
 # The fakeram inputs need 50 ps of hold at every corner, and hold inside the partition reads a few ps worse in the
 # flat timing of the top than here, so hold is repaired with a margin.
 export HOLD_SLACK_MARGIN = 10
