@@ -49,7 +49,8 @@ M2:
    eolKeepOut           0   2175      0    336      0    172      0      9
    [INFO DRT-0267] cpu time = 13:07:06, elapsed time = 01:51:42, memory = 40577.43 (MB), peak = 44715.56 (MB)
 
-The third iteration was running when this record was written.
+The third iteration was running when this record was written. The run did not finish, because the build machine was
+replaced, and part-route-4 built the partition again from synthesis.
 
 Cause and next step
 -------------------

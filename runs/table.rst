@@ -118,7 +118,7 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - 5,648 after global route
    * - part-route-3
      - ceq_part
-     - detailed route, in its third iteration (the first attempt ran out of memory at 42.5 GB)
+     - detailed route, not finished: the first attempt ran out of memory at 42.5 GB, and the build machine was replaced during the second
      - +5.6 at global route (part-route-2)
      - 0.0
      - +10.0 at global route
@@ -136,6 +136,26 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not routed
      - 27,082 at synthesis (partitions aside), 32,652 placed
      - 9,743 at synthesis with the reorder RAMs
+   * - part-route-4
+     - ceq_part
+     - GDS and views, with M2 and M3 derated at global route; sign-off run started
+     - +1.7 (final report; +6.5 at global route)
+     - 0.0
+     - -6.6 at the fast corner, 1 endpoint (final report and sign-off)
+     - 0 at global route
+     - 2 router violations (M4 spacing at the weight RAM stacks), 40,171 after the first iteration
+     - 144,379 after global route; 130,790 in sign-off's count, buffers and ties aside
+     - 21,049 after global route
+   * - top route-4
+     - ceq_top
+     - clock tree and global route against the routed partition's views; detailed route running at the time of this record
+     - no violation left by repair at global route (+102.7 placed)
+     - 0.0
+     - hold repaired with 2,250 buffers at the clock tree and 175 at global route
+     - 0 at global route
+     - not finished
+     - 32,652 placed
+     - not recorded
 
 The picture runs/images/ceq_part_place.png is written by flow/save_image.tcl from the detailed placement of trial-3, each unit in its own highlight colour: the weight engine fills the north and middle of the partition around the five RAMs, and the input buffer, front end, accumulator, lanes and return lie along the south edge next to their pins.
 

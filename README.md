@@ -5,7 +5,7 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 ![placed top level](runs/images/ceq_top_place.png)
 
-The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze). The partition meets its placement timing goal and has been routed globally with setup and hold met (part-route-2); its detailed route needs about 43 GB of memory and more than four hours on 8 threads, and was in its third iteration with 6,159 violations left when this state was recorded (part-route-3). The top has been taken through the clock tree and global route against placement views of the partition (top route-3) and placed again on the frozen RTL; its clock tree waits for the routed partition's views. Neither level has a GDS or a whole sign-off run yet. The partition is more than five times its planned size, which is also why its detailed route is this slow, and the mutation score is below its bar. signoff/pending lists the open items of the checks run so far.
+The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze). The partition has been routed, with a GDS and views for the top (part-route-4): its detailed route took 2 h 47 min on 8 threads with a peak of 47.7 GB, and left two M4 spacing violations where the weight RAMs of a stack abut. Its first sign-off run found, besides its size, a net that the scan reorder left with a port's name (two drivers on `scan_out[0]` in the written netlist, and 24 registers not equal to synthesis behind it), slew over the limit on 40 pins, two `scan_out` ports without a buffer and a hold miss of 6.6 ps at a RAM's chip enable. The flow has been corrected for all but the hold miss, which is left for an ECO, and for the RAM gap, but the partition has not been built again since, so those fixes are not yet in a routed database. The top's clock tree has been built against the routed partition's views and routed globally without overflow (top route-4); its detailed route, GDS and sign-off run are not done, nor is flat timing across the levels. The partition is more than five times its planned size, which is why one detailed route fills the build machine, and the mutation score is one mutant below its bar. signoff/pending lists the open items of the checks run so far.
 
 Targets
 -------
@@ -19,24 +19,26 @@ Targets
 | receiver quality | SINR within 2.5 dB of the ideal MMSE-IRC, unit gain within 0.5 dB, noise variance within 2 dB | met at 1 and 4 layers, with and without an interferer | `make quality` |
 | residual covariance | stored diagonal equal to 3/64 of the injected noise variance | within 4 standard errors at 1 and 4 layers, band edges included | `make quality` |
 | control outputs after reset | never unknown | none unknown | `make check-xprop` (Icarus, four-state) |
-| partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis | trial-3 |
+| partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis; 130,790 in sign-off's count, buffers and ties aside | trial-3, `signoff run` on part-route-4 |
 | top cells | about 14,000 (sign-off bar 28,050) | 27,082 at synthesis, partitions aside | `make synth-top` on the frozen RTL |
-| core_clk at SS, partition | placed WNS no worse than -62 ps | +82.8 ps after detailed placement, +5.6 ps after global route | trial-3, part-route-2 |
-| core_clk at SS, top | placed WNS no worse than -62 ps | +102.7 ps after placement on the frozen RTL; +13.6 ps after global route on the placement before it | `make place-top`, top route-3 |
+| core_clk at SS, partition | placed WNS no worse than -62 ps; no negative slack after routing | +82.8 ps after detailed placement; +1.7 ps setup and -6.6 ps hold (one endpoint at FF) after routing, confirmed by sign-off's slack check | part-route-4 |
+| core_clk at SS, top | placed WNS no worse than -62 ps | +102.7 ps after placement on the frozen RTL; no setup violation left by repair at global route against the routed partition | `make place-top`, top route-4 |
 | SLVT share | at most 25% of cells | 13.9% (partition), 12.7% (top) | trial-3, `make check-floorplan-top` on the frozen RTL's placement |
 | partition utilization | 52% | 51.4% after detailed placement | trial-3 |
 | outline | 2:1, long edge south | 695.5 x 347.8 um, channels 10.9 um | `make check-floorplan-top` on the frozen RTL's placement |
 | scan chains | every chain flushes | the 8 partition chains (2,658 or 2,659 flops) pass on the netlist after global route; the top's chains are whole in its placement (8,798 flops in 8 chains) but not yet flushed with the partitions | `make check-scan-part` on part-route-2's global route, `make check-floorplan-top` |
 | coverage | 90% of lines and of branches | 99.5% of lines, 99.0% of branches | `signoff run --only coverage` at the top, on the frozen RTL with its later change |
-| skew at the partition pins | at most 50 ps against the top's boundary registers | -33.7 to +19.3 ps at SS and FF, with an estimated partition insertion delay | top route-3 |
+| skew at the partition pins | at most 50 ps against the top's boundary registers | -48.6 to +16.9 ps at SS and FF against the routed partition's views, after the top's global route | top route-4 |
 | mutants | 26 of 30, and 14 of 20 in control | 25 of 30, 18 of 20 in control; the five survivors are unreachable from the ports (signoff/pending) | `signoff run --only mutants` on the frozen RTL with its later change, bench with the held-back last slot of `test=short_slots` |
+
+Known weaknesses of the bench: `test=short_slots` accepts the performance figures of any later slot once the next slot's DMRS has arrived, so the order of the reports is checked only through the latency bounds; its three-slot case rests on a tuned 900-cycle ingress hold, which nothing at the pins confirms; no run starts a slot while three slots still wait for weights (the outcome that doc/interface.rst gives for it, the oldest slot's figures dropped, is not exercised); and one-layer PRBs reach partitions 1 to 3 only in that run's fifth slot.
 
 The runs are listed in runs/table.rst. Figures that rest on the fakeram views (typical timing only) are estimates.
 
 Use
 ---
 
-The test command is `make ci`. It runs the model's quality test, the project's own checks on their bad inputs, the four-state RTL run, the partition's flow through placement with its checks, the floorplan check, the top's synthesis with the withdrawn-shape check and its early sign-off, the sign-off command's lock, design and bench checks at both levels, coverage and the mutation check at the top (whose draw covers the partitions' RTL too), and the partition's early sign-off, and ends with a line of passed and failed steps. `bash .ci/run` installs what it needs and runs it. It took 133 minutes at the previous landing, well over the 20 aimed at, because synthesis and placement of the 142,000-cell partition take about 80 and the mutation check 20 to 70, depending on the load.
+The test command is `make ci`. It runs the model's quality test, the project's own checks on their bad inputs, the four-state RTL run, the partition's flow through placement with its checks, the floorplan check, the top's synthesis with the withdrawn-shape check and its early sign-off, the sign-off command's lock, design and bench checks at both levels, coverage and the mutation check at the top (whose draw covers the partitions' RTL too), and the partition's early sign-off, and ends with a line of passed and failed steps. `bash .ci/run` installs what it needs and runs it. It took 110 minutes at the previous landing, well over the 20 aimed at, because synthesis and placement of the 142,000-cell partition take 30 to 80 minutes and the mutation check 20 to 70, depending on the build machine and its load.
 
 | target | what it does |
 | --- | --- |
