@@ -100,8 +100,7 @@ Sign-off
 --------
 
 ``signoff run signoff/ceq_part.toml -j 6`` was started on this database. The lines below are those it had printed
-when this record was written; gatesim, rtl, power, ir, drc, routing and the timing groups after slack had not
-reported.
+when this record was written; gatesim, rtl, macros, routing, power, ir and drc had not reported.
 
 .. code-block:: text
 
@@ -127,6 +126,12 @@ reported.
            fail hold/func/FF: -0.006555 ns (at least 0), u_lanes/wt_read_mask[1]$_DFFE_PP_/QN to u_wt_ram1/u_macro/ce_in
    PASS  corners      11 of 11 items passed, 1678 s
    PASS  bench        15 of 15 items passed, 2055 s
+   PASS  coverage     4 of 4 items passed, 2745 s
+   PASS  exceptions   3 of 3 items passed, 2825 s
+   PASS  constrained  19 of 19 items passed, 2825 s
+   FAIL  clocks       8 of 10 items passed, 2826 s
+           fail slew/func/TT: 118.11 ps (at most 60), u_inbuf/g_entry[9].beat[98]$_DFF_P_/CLK; 214 of 21265 pins over
+   PASS  sdc          20 of 20 items passed, 2826 s
 
 Causes and fixes
 ~~~~~~~~~~~~~~~~
@@ -151,8 +156,14 @@ flow/ceq_part/backend_config.mk).
 The partition has no reset synchronizer, and its clock gates take their test enable from ``scan_en``, so
 ``test_mode`` is read by nothing inside it; it is listed under ``[[allow]]`` with that reason.
 
+The clock slew at the typical corner is over its limit at 214 register clock pins of the input buffer, behind its
+per-entry clock gates. The cause was not traced in this run.
+
 The hold miss of 6.6 ps is on a weight RAM's chip enable, whose 50 ps hold requirement at the fast corner the global
 route's estimate had met with 10 ps of margin. It is left for an ECO on the next routed database.
+
+``make check-scan-part CHECK_STAGE=6_final`` flushed all 8 chains of the final netlist (``scan_flush_ceq_part_chain0``
+to ``chain7`` PASS, no scan flop outside a chain).
 
 Each of these fixes changes the clock tree stage or what follows it, and the RAM gap changes the floorplan, so none
 of them is in this run's database; the next build of the partition starts from its floorplan.

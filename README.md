@@ -26,7 +26,7 @@ Targets
 | SLVT share | at most 25% of cells | 13.9% (partition), 12.7% (top) | trial-3, `make check-floorplan-top` on the frozen RTL's placement |
 | partition utilization | 52% | 51.4% after detailed placement | trial-3 |
 | outline | 2:1, long edge south | 695.5 x 347.8 um, channels 10.9 um | `make check-floorplan-top` on the frozen RTL's placement |
-| scan chains | every chain flushes | the 8 partition chains (2,658 or 2,659 flops) pass on the netlist after global route; the top's chains are whole in its placement (8,798 flops in 8 chains) but not yet flushed with the partitions | `make check-scan-part` on part-route-2's global route, `make check-floorplan-top` |
+| scan chains | every chain flushes | the 8 partition chains pass on the final netlist of the routed partition; the top's chains are whole in its placement (8,798 flops in 8 chains) but not yet flushed with the partitions | `make check-scan-part CHECK_STAGE=6_final` on part-route-4, `make check-floorplan-top` |
 | coverage | 90% of lines and of branches | 99.5% of lines, 99.0% of branches | `signoff run --only coverage` at the top, on the frozen RTL with its later change |
 | skew at the partition pins | at most 50 ps against the top's boundary registers | -48.6 to +16.9 ps at SS and FF against the routed partition's views, after the top's global route | top route-4 |
 | mutants | 26 of 30, and 14 of 20 in control | 25 of 30, 18 of 20 in control; the five survivors are unreachable from the ports (signoff/pending) | `signoff run --only mutants` on the frozen RTL with its later change, bench with the held-back last slot of `test=short_slots` |
