@@ -160,3 +160,8 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
 The picture runs/images/ceq_part_place.png is written by flow/save_image.tcl from the detailed placement of trial-3, each unit in its own highlight colour: the weight engine fills the north and middle of the partition around the five RAMs, and the input buffer, front end, accumulator, lanes and return lie along the south edge next to their pins.
 
 The picture runs/images/ceq_top_place.png is written by the same script from the placement of the frozen RTL (top place-4): the four partitions stand along the north edge; the register port, its crossing, the DMRS generator and the performance counter lie in the west of the strip, the distributor spreads along the strip to below ``u_part1``, the reorder buffer's logic lies below ``u_part3`` and in the RAM column, and the egress sits in the column between the RAM stacks and at its foot.
+
+The picture runs/images/ceq_part_route.png is the routing picture that the flow's final report writes for part-route-4
+(reports/asap7/ceq_part/base/final_routing.webp.png in the partition's build folder): the five RAMs stand at the north
+end, M3 (red) carries most of the vertical wiring over the weight engine, and M4 to M6 the horizontal buses along the
+south edge and over the RAMs.
