@@ -162,6 +162,5 @@ The picture runs/images/ceq_part_place.png is written by flow/save_image.tcl fro
 The picture runs/images/ceq_top_place.png is written by the same script from the placement of the frozen RTL (top place-4): the four partitions stand along the north edge; the register port, its crossing, the DMRS generator and the performance counter lie in the west of the strip, the distributor spreads along the strip to below ``u_part1``, the reorder buffer's logic lies below ``u_part3`` and in the RAM column, and the egress sits in the column between the RAM stacks and at its foot.
 
 The picture runs/images/ceq_part_route.png is the routing picture that the flow's final report writes for part-route-4
-(reports/asap7/ceq_part/base/final_routing.webp.png in the partition's build folder): the five RAMs stand at the north
-end, M3 (red) carries most of the vertical wiring over the weight engine, and M4 to M6 the horizontal buses along the
-south edge and over the RAMs.
+(reports/asap7/ceq_part/base/final_routing.webp.png in the partition's build folder), with the four weight RAMs in
+the north corners and the covariance RAM between them, and the ports along the south edge.
