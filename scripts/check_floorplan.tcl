@@ -414,7 +414,7 @@ switch $design {
     check utilization_off_target [format %.3f [expr {abs($utilization - 0.52)}]] max 0.02 \
       [format "(%.1f%% against 52%%)" [expr {100.0 * $utilization}]]
 
-    # weight RAMs stacked against the west and east edges at the north end, pins inward,
+    # weight RAMs stacked against the west and east edges at the north end, a row halo apart, pins inward,
     # covariance RAM between the stacks
     set centre [expr {([$core xMin] + [$core xMax]) / 2}]
     set misplaced {}
@@ -436,7 +436,7 @@ switch $design {
       if {$edge_gap != 0} {
         lappend misplaced "[$inst getName] stands [um $edge_gap] um off its edge of the core"
       }
-      if {[$box yMin] < [$core yMax] - 2 * [$box getDY] - [ord::microns_to_dbu 1.0]} {
+      if {[$box yMin] < [$core yMax] - 2 * [$box getDY] - [ord::microns_to_dbu 3.0]} {
         lappend misplaced "[$inst getName] is below the north stacks"
       }
     }

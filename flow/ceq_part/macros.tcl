@@ -22,8 +22,12 @@ set weight_rams [lsort -command {apply {{a b} { string compare [$a getName] [$b 
 # their pins are on the left edge, so the west stack is mirrored to face them inward
 set ram_width [ord::dbu_to_microns [[[lindex $weight_rams 0] getMaster] getWidth]]
 set ram_height [ord::dbu_to_microns [[[lindex $weight_rams 0] getMaster] getHeight]]
+
+# The lowest pin of a RAM lies 48 nm above its edge, and metal beside the wide obstruction of an abutting RAM needs
+# 72 nm, so the RAMs of a stack stand one row halo apart.
+set ram_gap 2.16
 foreach inst $weight_rams column {west west east east} level {1 2 1 2} {
-  set y [on_track [expr {$core_top - $level * $ram_height}]]
+  set y [on_track [expr {$core_top - $level * $ram_height - ($level - 1) * $ram_gap}]]
   if {$column eq "west"} {
     place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
   } else {

@@ -42,4 +42,6 @@ set part_y [expr {$core_top - $part_height}]
 set ram_west_x $column_x
 set ram_east_x [expr {$core_right - $ram_width}]
 set ram_lower_y $part_y
-set ram_upper_y [expr {$part_y + $ram_height}]
+
+# a gap between the RAMs of a stack keeps wires to the upper RAM's lowest pin clear of the lower RAM's obstruction
+set ram_upper_y [expr {$part_y + $ram_height + $step_y}]
