@@ -72,8 +72,9 @@ Two violations remain, one at each weight RAM stack:
 The two RAMs of a stack abut, so the lowest read data pin of the upper RAM (``rd_out[0]``, 48 nm above its lower
 edge) lies 48 nm from the lower RAM's M4 obstruction, which covers the whole RAM. The technology LEF asks 72 nm
 between a wire and metal wider than 25 nm, so no wire can reach that pin without the violation, and no reroute can
-remove it. The fix is a gap between the RAMs of each stack in flow/ceq_part/macros.tcl, which moves the floorplan and
-so needs the partition built again from its floorplan; it was not made in this run.
+remove it. flow/ceq_part/macros.tcl now places the RAMs of each stack 2.16 um apart, and a trial build of that floorplan
+through placement passed the floorplan check (with its stack rule widened to allow the gap). That floorplan has not
+been routed yet.
 
 Finishing and views
 -------------------
