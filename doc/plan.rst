@@ -316,7 +316,7 @@ Floorplan
 
 The outline is a 2:1 rectangle with its long edge south. The four partitions stand in one row along the north edge, ``u_part0`` at the west, all in R0, with 10 um channels. The strip below them holds the distributor, the DMRS generator and the return pipeline, and carries the distributor bus and the serialized returns on its horizontal tracks. A 56 um column at the east end holds the four reorder RAMs in two stacks of two, mirrored so that their pins face a central channel, with the egress pipeline at its foot. The register port and its synchronizers sit at the west end of the strip. All pins are on the south edge in the order of the interface document.
 
-Inside the partition the four weight RAMs stand in two stacks of two at the north end, against the west and east edges with their pins facing inward, and the covariance RAM lies between them next to the weight engine. The partition's ports are on its south edge in the order of the top's buses, distributor inputs to the west and the return to the east.
+Inside the partition the four weight RAMs stand in two stacks of two at the north end, against the west and east edges with their pins facing inward, and the covariance RAM lies between them next to the weight engine. The RAMs of a stack, in the partition and in the top's column, stand 2.16 um apart, because a RAM's lowest pin lies 48 nm above its edge and a wire on it needs 72 nm from the wide obstruction of a RAM below. The partition's ports are on its south edge in the order of the top's buses, distributor inputs to the west and the return to the east.
 
 Sizes
 ~~~~~
