@@ -101,7 +101,7 @@ Sign-off
 --------
 
 ``signoff run signoff/ceq_part.toml -j 6`` was started on this database. The lines below are those it had printed
-when this record was written; gatesim, rtl, macros, routing, power, ir and drc had not reported.
+when this record was written; rtl, mutants, macros, routing, power, ir and drc had not reported.
 
 .. code-block:: text
 
@@ -133,6 +133,9 @@ when this record was written; gatesim, rtl, macros, routing, power, ir and drc h
    FAIL  clocks       8 of 10 items passed, 2826 s
            fail slew/func/TT: 118.11 ps (at most 60), u_inbuf/g_entry[9].beat[98]$_DFF_P_/CLK; 214 of 21265 pins over
    PASS  sdc          20 of 20 items passed, 2826 s
+   FAIL  gatesim      13 of 24 items passed, 3842 s
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL (120 errors), after: ERROR at
+           35688.125 ns, core cycle 28550: egress beat 0: slot 0, data symbol 1, PRB 0, subcarrier 0
 
 Causes and fixes
 ~~~~~~~~~~~~~~~~
@@ -143,11 +146,14 @@ The structure and equivalence failures have one cause. The scan stitch names eac
 unescaped, so the netlist reads it as the port: a second driver on ``scan_out[0]``, and the 24 input buffer
 registers behind it (bit 108 of every entry) no longer equal to the synthesized netlist. flow/scan_reorder.tcl now
 renames such a net. A trial on this run's clock tree database renamed the one net and left no other net named after
-a port.
+a port. The same corrupted bit fails every bench run on the final netlist (gatesim), from the first equalized beat,
+while every run passes on the synthesized netlist.
 
 ``scan_out[3]`` and ``scan_out[4]`` are the outputs of their chain's last flop, which also feeds logic, and global
 routing repair gave buffers to the other six ports only. The reorder now puts a BUFx2 at each ``scan_out`` port that
-is not driven by a buffer alone; the same trial gave all eight ports a buffer of their own.
+is not driven by a buffer alone; the same trial gave all eight ports a buffer of their own, and a clock tree stage
+with the changed script on the floorplan with the RAM gap (see below) ran through, buffered the 8 ports and ended at
++44.4 ps setup and +9.7 ps hold.
 
 Of the 40 pins over the slew limit at the slow corner, 33 lie on one net in ``u_engine`` (0.403 ns at its 32 loads),
 four on a second net (0.347 ns) and three are clock gate enables (0.33 to 0.40 ns). Repair at the clock tree and
