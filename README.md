@@ -5,7 +5,7 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 ![placed top level](runs/images/ceq_top_place.png)
 
-The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze). The partition has been routed, with a GDS and views for the top (part-route-4): its detailed route took 2 h 47 min on 8 threads with a peak of 47.7 GB, and left two M4 spacing violations where the weight RAMs of a stack abut. Its first sign-off run found, besides its size, a net that the scan reorder left with a port's name (two drivers on `scan_out[0]` in the written netlist, and 24 registers not equal to synthesis behind it), slew over the limit on 40 pins, two `scan_out` ports without a buffer and a hold miss of 6.6 ps at a RAM's chip enable. The flow has been corrected for each of these but the hold miss, which is left for an ECO, and the RAMs of a stack now stand 2.16 um apart at both levels, but the partition has not been routed again since, so none of these fixes is in a routed database yet. The top's clock tree has been built against the routed partition's views and routed globally without overflow (top route-4); its detailed route, GDS and sign-off run are not done, nor is flat timing across the levels. The partition is more than five times its planned size, which is why one detailed route fills the build machine, and the mutation score is one mutant below its bar. signoff/pending lists the open items of the checks run so far.
+The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze). The partition has been routed, with a GDS and views for the top (part-route-4): its detailed route took 2 h 47 min on 8 threads with a peak of 47.7 GB, and left two M4 spacing violations where the weight RAMs of a stack abut. Its first sign-off run found, besides its size, a net that the scan reorder left with a port's name (two drivers on `scan_out[0]` in the written netlist, 24 registers not equal to synthesis behind it, and every bench run failing on the final netlist while all pass on the synthesized one), slew over the limit on 40 pins, clock slew over its limit behind the input buffer's clock gates, two `scan_out` ports without a buffer and a hold miss of 6.6 ps at a RAM's chip enable. The flow has been corrected for each of these but the clock slew, which is not yet traced, and the hold miss, which is left for an ECO, and the RAMs of a stack now stand 2.16 um apart at both levels, but the partition has not been routed again since, so none of these fixes is in a routed database yet. The top's clock tree has been built against the routed partition's views and routed globally without overflow (top route-4); its detailed route, GDS and sign-off run are not done, nor is flat timing across the levels. The partition is more than five times its planned size, which is why one detailed route fills the build machine, and the mutation score is one mutant below its bar. signoff/pending lists the open items of the checks run so far.
 
 Targets
 -------
