@@ -56,3 +56,19 @@ Every boundary register lies within the 50 ps of the plan. ``u_part3`` at the sl
 
 The reorder RAMs of each stack abut, like the partition's weight RAMs, whose abutment left the only two violations of
 part-route-4 (see that record). The same gap is made in flow/ceq_top/geometry.tcl for the next build.
+
+The detailed route on 4 threads was still running when this record was written. Its first iteration took 44 minutes
+(peak 9.2 GB) and left 15,241 violations, most of them on M2 and M3, against 40,171 in the first iteration of the
+partition, which holds four times as many cells:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Metal Spacing       16    340      0    772      0    380      0     83      0      6      0
+   Recheck             12   3802      0   2070      0    335      0     44      0     12      0
+   Short                0   1307     71    372     14    304     12     48      6     80      0
+   eolKeepOut           0   3222      0    458      0    326      0     24      0     15      0
+
+The top still uses the platform's 0.25 adjustment on every layer at global route. Its M2 and M3 carry the same share
+of these violations as the partition's did in part-route-3, so the partition's derating of M2 and M3 is the first
+change to try at the top, judged at its global route.
