@@ -69,6 +69,6 @@ partition, which holds four times as many cells:
    Short                0   1307     71    372     14    304     12     48      6     80      0
    eolKeepOut           0   3222      0    458      0    326      0     24      0     15      0
 
-The top still uses the platform's 0.25 adjustment on every layer at global route. Its M2 and M3 carry the same share
-of these violations as the partition's did in part-route-3, so the partition's derating of M2 and M3 is the first
-change to try at the top, judged at its global route.
+The top still uses the platform's 0.25 adjustment on every layer at global route. M2 and M3 carry 85% of these
+violations, near the 91% of the partition's first iteration in part-route-3, so the partition's derating of M2 and
+M3 is the first change to try at the top, judged at its global route.
