@@ -4,7 +4,7 @@
 # - the parasitics are extracted and read for each corner, as sign-off reads them;
 # - clock pins over ECO_CLOCK_SLEW (ps) get a repeater midway to their driver (flow/clock_repeat.tcl);
 # - setup and hold misses are repaired, hold with ECO_HOLD_MARGIN (ps), and pins over their slew, capacitance or
-#   fanout limit are repaired;
+#   fanout limit are repaired; hold misses that the repair leaves get buffers of their own (flow/hold_mend.tcl);
 # - only the nets of added, moved or resized cells lose their wires and are routed again;
 # - filler cells go back, and the result is extracted again for the summary, REPORTS_DIR/ECO_STEM_summary.rpt.
 # The summary procedure comes from ECO_SUMMARY_TCL.
@@ -51,6 +51,8 @@ repeat_far_clock_pins $::env(ECO_CLOCK_SLEW) BUFx12_ASAP7_75t_L 1 0
 log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
 log_cmd repair_timing -setup -setup_margin 0 -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+source [file join [file dirname [info script]] hold_mend.tcl]
+mend_hold $::env(ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_R 12
 if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
   log_cmd detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 } else {

@@ -18,7 +18,7 @@ PART_ECO_ARGS = ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUTPUT=5_4_ec
 	ECO_CLOCK_SLEW=50 ECO_SUMMARY_TCL=$(CURDIR)/flow/ceq_part/summary.tcl
 
 $(PART)/eco.stamp: FORCE | $(PART)/route.stamp
-	@echo "$(PART_ECO_ARGS)" | flow/stamp.sh $@ $(PART)/route.stamp flow/eco.tcl flow/clock_repeat.tcl \
+	@echo "$(PART_ECO_ARGS)" | flow/stamp.sh $@ $(PART)/route.stamp flow/eco.tcl flow/hold_mend.tcl flow/clock_repeat.tcl \
 		flow/stage_figures.tcl flow/ceq_part/summary.tcl
 
 $(PART)/finish.stamp: FORCE | $(PART)/eco.stamp

@@ -100,4 +100,6 @@ repair_design_helper
 # Every input of the reorder RAMs asks for about 50 ps of hold at both corners, and the ports for hold from the mean
 # clock arrival, which takes more hold buffers than the stock fifth of the instance count.
 repair_timing_helper -max_buffer_percent 40
+source [file join [file dirname [info script]] .. hold_mend.tcl]
+mend_hold $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_R 12
 detailed_placement -max_displacement $::env(PARTITION_REACH)

@@ -12,9 +12,14 @@ source flow/ceq_top/func_ports.sdc
 set_input_delay {*}$core_outside 0 [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-# the reset pins are clocked inputs in shift, so the flow repairs their hold
-unset_path_exceptions -hold -from [get_ports core_rst_n]
-unset_path_exceptions -hold -from [get_ports cfg_rst_n]
+# The reset pins are clocked inputs in shift, with their hold from the mean clock arrival, so the flow times them as
+# in shift, at the functional periods, and repairs their hold. Their functional bounds (one period from the pin,
+# without the clock's latency) are lifted here and signed off in the functional mode, since the delay that the
+# hold repair adds counts into both and the flow can time the pin from one reference only.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
+unset_path_exceptions -from [get_ports core_rst_n]
+unset_path_exceptions -from [get_ports cfg_rst_n]
 
 # The flow rebuilds every flop as a scan flop after reading these constraints, which would empty exceptions that
 # name flops, so the crossings of the handshake and its held data are bounded here between the clocks instead.

@@ -41,7 +41,7 @@ $(TOP_HOME)/place.stamp: FORCE | $(TOP_HOME)/floorplan.stamp
 $(TOP_HOME)/cts.stamp: FORCE | $(TOP_HOME)/place.stamp $(PART_VIEWS)/ceq_part.lef
 	@echo "$(PART_INSERTION)" | flow/stamp.sh $@ $(TOP_HOME)/place.stamp flow/ceq_top/cts_prepare.tcl flow/ceq_top/cts.tcl \
 		flow/ceq_top/clock_procs.tcl flow/ceq_top/clock_balance.tcl flow/ceq_top/clock_report.tcl flow/scan_reorder.tcl flow/ceq_top/scan_order.tcl \
-		flow/clock_split.tcl flow/clock_repeat.tcl \
+		flow/clock_split.tcl flow/clock_repeat.tcl flow/hold_mend.tcl \
 		$(PART_VIEWS)/ceq_part.lef $(PART_VIEWS)/ceq_part_slow.lib $(PART_VIEWS)/ceq_part_fast.lib
 
 $(TOP_HOME)/route.stamp: FORCE | $(TOP_HOME)/cts.stamp
@@ -52,7 +52,7 @@ TOP_ECO_ARGS = ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUTPUT=5_4_eco
 	ECO_CLOCK_SLEW=50 ECO_SUMMARY_TCL=$(CURDIR)/flow/ceq_top/summary.tcl
 
 $(TOP_HOME)/eco.stamp: FORCE | $(TOP_HOME)/route.stamp
-	@echo "$(TOP_ECO_ARGS)" | flow/stamp.sh $@ $(TOP_HOME)/route.stamp flow/eco.tcl flow/clock_repeat.tcl \
+	@echo "$(TOP_ECO_ARGS)" | flow/stamp.sh $@ $(TOP_HOME)/route.stamp flow/eco.tcl flow/hold_mend.tcl flow/clock_repeat.tcl \
 		flow/stage_figures.tcl flow/ceq_top/summary.tcl
 
 $(TOP_HOME)/final.stamp: FORCE | $(TOP_HOME)/eco.stamp
