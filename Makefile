@@ -1,4 +1,4 @@
-# the partition's flow threads; the top's flow runs on 4 of its own (flow/ceq_top/top.mk)
+# the flow threads of each level, pinned so that runs repeat
 NUM_CORES ?= 8
 
 # The platform overwrites DONT_USE_CELLS from a design's configuration, so it is set here.
