@@ -340,6 +340,8 @@ Timing budget
 
 Port delays at both levels count from the mean clock arrival at the registers, so insertion delay is not part of them. The partition's ports are registered inside within one cell of the pin; of the 1.25 ns cycle across the boundary, 0.60 ns belongs to the top and 0.65 ns to the partition. The top's clock tree is balanced to the partitions' insertion delay as their abstracts give it, with at most 50 ps of skew between top and partition registers on boundary paths, and flat timing checks it. The top's ports have 500 ps of input delay (``in_*``, ``out_ready``) and 560 ps of output delay (``out_*``, ``in_ready``), and the register port 4 ns each way on ``cfg_clk``. Uncertainty is 35 ps for setup and 8 ps for hold, with 5% derates early and late at the slow corner (SS, 0.63 V, 100 C) and the fast one.
 
+The reset pins are asynchronous in ``func``: each is bounded by one period of its clock from the pin (``set_max_delay -ignore_clock_latency``, no hold check), and its input delay counts from the clock's edge without the tree's latency, since the top's insertion delay of about 1.1 ns at the slow corner would otherwise count into a bound that has no latency at its end. In ``shift`` they are clocked inputs from the mean arrival, and a synchronizer clocked late on the tree needs delay ahead of its reset pins for their removal check; the flow times them so, and the hold misses that ``repair_timing`` leaves get buffers of their own ahead of the pin (``flow/hold_mend.tcl``).
+
 RTL freeze
 ----------
 
