@@ -5,7 +5,10 @@
 # - clock pins over ECO_CLOCK_SLEW (ps) get a repeater midway to their driver (flow/clock_repeat.tcl);
 # - setup and hold misses are repaired, hold with ECO_HOLD_MARGIN (ps), and pins over their slew, capacitance or
 #   fanout limit are repaired; hold misses that the repair leaves get buffers of their own (flow/hold_mend.tcl);
-# - only the nets of added, moved or resized cells lose their wires and are routed again;
+# - every signal net loses its wires and is routed again from a fresh global route: the detailed router of this
+#   OpenROAD routes every net that has a guide, over any wires left in place, so a change that kept the other
+#   nets' wires gave 2.0 million violations at 30% of the first iteration on part-route-5. The stage therefore
+#   costs as much as the detailed route itself, and is not part of the build;
 # - filler cells go back, and the result is extracted again for the summary, REPORTS_DIR/ECO_STEM_summary.rpt.
 # The summary procedure comes from ECO_SUMMARY_TCL.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -60,38 +63,33 @@ if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
 }
 check_placement -verbose
 
-# the nets of every cell that is new, moved or resized lose their wires
+# the cells that the change added, moved, resized or removed, for the record
 set changed_cells 0
-set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed_cells
   }
 }
-# cells that were removed leave their nets without a pin where a wire still ends
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} {
     incr changed_cells
   }
 }
+# every signal net loses its wires
 set wires 0
-dict for {name net} $nets {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr wires
   }
 }
-puts "engineering change: $changed_cells cells added, moved, resized or removed; $wires wires taken off [dict size $nets] nets"
+puts "engineering change: $changed_cells cells added, moved, resized or removed; $wires nets to be routed again"
 
 log_cmd global_route -end_incremental
 

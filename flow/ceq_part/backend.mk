@@ -21,8 +21,8 @@ $(PART)/eco.stamp: FORCE | $(PART)/route.stamp
 	@echo "$(PART_ECO_ARGS)" | flow/stamp.sh $@ $(PART)/route.stamp flow/eco.tcl flow/hold_mend.tcl flow/clock_repeat.tcl \
 		flow/stage_figures.tcl flow/ceq_part/summary.tcl
 
-$(PART)/finish.stamp: FORCE | $(PART)/eco.stamp
-	@echo | flow/stamp.sh $@ $(PART)/eco.stamp flow/ceq_part/final_report.tcl flow/ceq_part/final_summary.tcl
+$(PART)/finish.stamp: FORCE | $(PART)/route.stamp
+	@echo | flow/stamp.sh $@ $(PART)/route.stamp flow/ceq_part/final_report.tcl flow/ceq_part/final_summary.tcl
 
 # clock tree, with timing repaired against the built tree
 $(PART_RESULTS)/4_cts.odb: $(PART)/cts.stamp | $(PART_RESULTS)/3_place.odb
@@ -36,19 +36,17 @@ $(PART_RESULTS)/5_route.odb: $(PART)/route.stamp | $(PART_RESULTS)/5_1_grt.odb
 	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Engineering change on the routed database: setup, hold, slew and capacitance repaired against the extracted
-# parasitics, and only the changed nets routed again (flow/eco.tcl). Its result takes the place of 5_route.odb, and
-# 5_3_fillcell.odb keeps the route as the router left it.
+# parasitics, and every net routed again (flow/eco.tcl), since this OpenROAD's detailed router routes every net
+# anew. It costs as much as the detailed route, so it stands apart from the build: finishing reads 5_route.odb.
 $(PART_RESULTS)/5_4_eco.odb: $(PART)/eco.stamp | $(PART_RESULTS)/5_route.odb
 	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(PART_ECO_ARGS)
 	test -s $@
-	cp $@ $(PART_RESULTS)/5_route.odb
-	cp $(PART_RESULTS)/5_4_eco.sdc $(PART_RESULTS)/5_route.sdc
 
 eco-part: $(PART_RESULTS)/5_4_eco.odb
 	@cat $(PART_REPORTS)/5_4_eco_before_summary.rpt $(PART_REPORTS)/5_4_eco_summary.rpt
 
 # extraction, drop analysis, final netlist and GDS
-$(PART_RESULTS)/6_final.odb: $(PART)/finish.stamp | $(PART_RESULTS)/5_4_eco.odb
+$(PART_RESULTS)/6_final.odb: $(PART)/finish.stamp | $(PART_RESULTS)/5_route.odb
 	$(ORFS_BACKEND) do-finish
 
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb

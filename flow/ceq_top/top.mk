@@ -47,7 +47,7 @@ $(TOP_HOME)/cts.stamp: FORCE | $(TOP_HOME)/place.stamp $(PART_VIEWS)/ceq_part.le
 $(TOP_HOME)/route.stamp: FORCE | $(TOP_HOME)/cts.stamp
 	@echo | flow/stamp.sh $@ $(TOP_HOME)/cts.stamp flow/ceq_top/global_route_prepare.tcl
 
-# The engineering change on the routed top, as for the partition (flow/eco.tcl)
+# The engineering change on the routed top, apart from the build as for the partition (flow/eco.tcl)
 TOP_ECO_ARGS = ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUTPUT=5_4_eco ECO_STEM=5_4_eco ECO_HOLD_MARGIN=5 \
 	ECO_CLOCK_SLEW=50 ECO_SUMMARY_TCL=$(CURDIR)/flow/ceq_top/summary.tcl
 
@@ -55,8 +55,8 @@ $(TOP_HOME)/eco.stamp: FORCE | $(TOP_HOME)/route.stamp
 	@echo "$(TOP_ECO_ARGS)" | flow/stamp.sh $@ $(TOP_HOME)/route.stamp flow/eco.tcl flow/hold_mend.tcl flow/clock_repeat.tcl \
 		flow/stage_figures.tcl flow/ceq_top/summary.tcl
 
-$(TOP_HOME)/final.stamp: FORCE | $(TOP_HOME)/eco.stamp
-	@echo | flow/stamp.sh $@ $(TOP_HOME)/eco.stamp flow/ceq_top/final_report.tcl
+$(TOP_HOME)/final.stamp: FORCE | $(TOP_HOME)/route.stamp
+	@echo | flow/stamp.sh $@ $(TOP_HOME)/route.stamp flow/ceq_top/final_report.tcl
 
 # the partition's abstract from its placement, one session a corner
 $(PART_PLACE_VIEWS)/ceq_part.lef: $(PART_RESULTS)/3_place.odb flow/ceq_top/partition_views.tcl
@@ -120,10 +120,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_HOME)/route.stamp | $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_HOME)/eco.stamp | $(TOP_RESULTS)/5_route.odb
 	$(ORFS_TOP_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS)
 	test -s $@
-	cp $@ $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.stamp | $(TOP_RESULTS)/5_4_eco.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.stamp | $(TOP_RESULTS)/5_route.odb
 	$(ORFS_TOP_CLOCKED) do-finish
 	$(ORFS_TOP_CLOCKED) do-gds
 

@@ -45,8 +45,8 @@ The test command is `make ci`. It runs the model's quality test, the project's o
 | `make cases` | writes the testbench vectors in tests/cases from the bit-accurate model |
 | `make quality` | the receiver quality test of the model against the ideal MMSE-IRC |
 | `make synth-part`, `make place-part` | the partition through synthesis and placement, in build/ceq_part |
-| `make cts-part`, `make route-part`, `make eco-part`, `make finish-part`, `make views-part` | the partition's clock tree, routing, engineering change on the routed database (flow/eco.tcl), GDS and its views for the top |
-| `make synth-top`, `make place-top`, `make cts-top`, `make route-top`, `make eco-top`, `make final-top` | the top level, in build/ceq_top |
+| `make cts-part`, `make route-part`, `make eco-part`, `make finish-part`, `make views-part` | the partition's clock tree, routing, engineering change on the routed database (flow/eco.tcl: a second route in full, outside the build), GDS and its views for the top |
+| `make synth-top`, `make place-top`, `make cts-top`, `make route-top`, `make eco-top`, `make final-top` | the top level, in build/ceq_top (`eco-top` outside the build, as for the partition) |
 | `make own-checks` | the project's own checks: scan flush, four-state run, full slot, flat timing, floorplan targets |
 | `make check-bad-inputs` | each own check on its bad input from tests/cases, passing only when the expected figures fail |
 | `make ci` | the checks that run at every landing |
