@@ -142,5 +142,13 @@ each corner, and writes this summary before it changes anything:
 The clock slews are the worst of the slow and fast corners, which read above the typical corner that the
 specification's 60 ps applies to. The stage then placed 14 clock repeaters (every clock net with a pin over 50 ps),
 repaired slew, cloned one gate for setup and inserted 92 hold buffers (79 endpoints under the 8 ps margin), which moved
-or changed 278 cells and took the wires off 546 nets for the router. Its detailed route, its summary after a second
-extraction, the GDS, the views and the sign-off run were still running when this record was written.
+or changed 278 cells and took the wires off 546 nets for the router.
+
+The engineering change's detailed route did not work. Its first iteration read 1,513,819 guides, one set for every
+net, assigned tracks to all of them, and reported 1,997,142 violations at 30% (13 minutes, 12 threads) with 46 GB in
+use, so the run was stopped: this OpenROAD's detailed router routes every net that has a guide, over the wires
+that the change had left in place. On the flow's small gcd design, a second ``detailed_route`` in the same session
+after 39 hold buffers also assigned tracks to every net and routed the whole design again (wire length 758 to 961
+um). A change on a routed database therefore costs a whole detailed route here; the stage now takes every signal
+wire off before routing, and stands outside the build. part-route-5 is finished from its route as the router left
+it (``make finish-part``), with the misses above; its final report gives the same summary.
