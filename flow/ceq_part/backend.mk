@@ -1,7 +1,7 @@
 PART_HOME = $(abspath $(PART))
 ORFS_BACKEND = $(ORFS_PART) DESIGN_CONFIG=$(CURDIR)/flow/ceq_part/backend_config.mk WORK_HOME=$(PART_HOME)
 
-.PHONY: cts-part route-part eco-part finish-part views-part
+.PHONY: cts-part route-part eco-part swap-part finish-part views-part
 
 # content stamps, as for the stages up to placement
 $(PART)/cts.stamp: FORCE | $(PART)/place.stamp
@@ -21,8 +21,16 @@ $(PART)/eco.stamp: FORCE | $(PART)/route.stamp
 	@echo "$(PART_ECO_ARGS)" | flow/stamp.sh $@ $(PART)/route.stamp flow/eco.tcl flow/hold_mend.tcl flow/clock_repeat.tcl \
 		flow/stage_figures.tcl flow/ceq_part/summary.tcl
 
-$(PART)/finish.stamp: FORCE | $(PART)/route.stamp
-	@echo | flow/stamp.sh $@ $(PART)/route.stamp flow/ceq_part/final_report.tcl flow/ceq_part/final_summary.tcl
+# the threshold-voltage swap's settings, in ps
+PART_SWAP_ARGS = SWAP_INPUT=5_3_fillcell.odb SWAP_SDC=5_route.sdc SWAP_OUTPUT=5_5_swap SWAP_MARGIN=2 SWAP_SETUP_KEEP=10 \
+	SWAP_SUMMARY_TCL=$(CURDIR)/flow/ceq_part/summary.tcl
+
+$(PART)/swap.stamp: FORCE | $(PART)/route.stamp
+	@echo "$(PART_SWAP_ARGS)" | flow/stamp.sh $@ $(PART)/route.stamp flow/vt_swap.tcl flow/stage_figures.tcl \
+		flow/ceq_part/summary.tcl
+
+$(PART)/finish.stamp: FORCE | $(PART)/swap.stamp
+	@echo | flow/stamp.sh $@ $(PART)/swap.stamp flow/ceq_part/final_report.tcl flow/ceq_part/final_summary.tcl
 
 # clock tree, with timing repaired against the built tree
 $(PART_RESULTS)/4_cts.odb: $(PART)/cts.stamp | $(PART_RESULTS)/3_place.odb
@@ -45,8 +53,20 @@ $(PART_RESULTS)/5_4_eco.odb: $(PART)/eco.stamp | $(PART_RESULTS)/5_route.odb
 eco-part: $(PART_RESULTS)/5_4_eco.odb
 	@cat $(PART_REPORTS)/5_4_eco_before_summary.rpt $(PART_REPORTS)/5_4_eco_summary.rpt
 
+# The last setup and hold misses are mended on the routed database by swapping cells between threshold voltages,
+# which changes no wire (flow/vt_swap.tcl). Its result takes the place of 5_route.odb for finishing, and
+# 5_3_fillcell.odb keeps the route as the router left it.
+$(PART_RESULTS)/5_5_swap.odb: $(PART)/swap.stamp | $(PART_RESULTS)/5_route.odb
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_swap $(PART_SWAP_ARGS)
+	test -s $@
+	cp $@ $(PART_RESULTS)/5_route.odb
+	cp $(PART_RESULTS)/5_5_swap.sdc $(PART_RESULTS)/5_route.sdc
+
+swap-part: $(PART_RESULTS)/5_5_swap.odb
+	@cat $(PART_REPORTS)/5_5_swap_before_summary.rpt $(PART_REPORTS)/5_5_swap_summary.rpt
+
 # extraction, drop analysis, final netlist and GDS
-$(PART_RESULTS)/6_final.odb: $(PART)/finish.stamp | $(PART_RESULTS)/5_route.odb
+$(PART_RESULTS)/6_final.odb: $(PART)/finish.stamp | $(PART_RESULTS)/5_5_swap.odb
 	$(ORFS_BACKEND) do-finish
 
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
