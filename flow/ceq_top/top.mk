@@ -55,8 +55,9 @@ $(TOP_HOME)/eco.stamp: FORCE | $(TOP_HOME)/route.stamp
 	@echo "$(TOP_ECO_ARGS)" | flow/stamp.sh $@ $(TOP_HOME)/route.stamp flow/eco.tcl flow/hold_mend.tcl flow/clock_repeat.tcl \
 		flow/stage_figures.tcl flow/ceq_top/summary.tcl
 
-$(TOP_HOME)/final.stamp: FORCE | $(TOP_HOME)/route.stamp
-	@echo | flow/stamp.sh $@ $(TOP_HOME)/route.stamp flow/ceq_top/final_report.tcl
+# the top's GDS holds the partition's, so it follows that layout's content too
+$(TOP_HOME)/final.stamp: FORCE | $(TOP_HOME)/route.stamp $(PART_RESULTS)/6_final.gds
+	@echo | flow/stamp.sh $@ $(TOP_HOME)/route.stamp flow/ceq_top/final_report.tcl $(PART_RESULTS)/6_final.gds
 
 # the partition's abstract from its placement, one session a corner
 $(PART_PLACE_VIEWS)/ceq_part.lef: $(PART_RESULTS)/3_place.odb flow/ceq_top/partition_views.tcl
