@@ -86,7 +86,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_prepare.tcl
 # the platform gives M8 and M9 no resistance, which stops the drop analysis of the final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
 
-# GDS: the fakeram views have no layout, and the partition's layout joins once it is routed
+# GDS: the fakeram and fakeregfile views have no layout, and the partition's layout joins once it is routed
 PART_GDS = $(abspath $(PART_VIEWS)/../results/asap7/ceq_part/base/6_final.gds)
 export ADDITIONAL_GDS = $(wildcard $(PART_GDS))
-export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fakeram_.*,fakeram_.*|ceq_part)
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fake.*,fake.*|ceq_part)
