@@ -7,3 +7,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 source flow/ceq_top/constraints.sdc
 source flow/ceq_top/func_ports.sdc
 source flow/ceq_top/crossings.sdc
+
+# The scan lockup latch (cfg_clk) feeds only the scan input of the next chain's first core_clk flop, which takes no
+# data while scan_en is low, so its path is shift-only and is timed in the shift mode. The latch exists only once the
+# chains are stitched.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  set_false_path -from $lockups
+}
+
