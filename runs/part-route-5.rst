@@ -150,5 +150,32 @@ use, so the run was stopped: this OpenROAD's detailed router routes every net th
 that the change had left in place. On the flow's small gcd design, a second ``detailed_route`` in the same session
 after 39 hold buffers also assigned tracks to every net and routed the whole design again (wire length 758 to 961
 um). A change on a routed database therefore costs a whole detailed route here; the stage now takes every signal
-wire off before routing, and stands outside the build. part-route-5 is finished from its route as the router left
-it (``make finish-part``), with the misses above; its final report gives the same summary.
+wire off before routing, and stands outside the build. part-route-5 is finished from its route after the
+threshold-voltage swap below, which needs no routing.
+
+Threshold-voltage swap
+----------------------
+
+ASAP7 draws each cell's three threshold voltages on one footprint, so a swap changes no wire. The swap stage
+(``make swap-part``, flow/vt_swap.tcl) reads the routed database, extracts it, repairs setup with the resizer's
+threshold-voltage move alone and then makes the cells on each path that misses hold one step slower, the latest
+first, while the cell keeps 10 ps of setup slack; both to a 2 ps margin. On part-route-5 it made 8 cells faster and
+31 slower (22, then 9, in two rounds; one endpoint was left between 0 and 2 ps), and its summary read:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - routed
+     - after the swap
+   * - worst setup slack (SS)
+     - -2.6 ps, 5 endpoints
+     - +2.7 ps
+   * - worst hold slack (FF)
+     - -10.5 ps, 18 endpoints
+     - +0.6 ps
+
+Its first trial showed -1,462 ps of setup in the same session, against +0.2 ps when the database was read again
+with the same parasitics: the router's callbacks leave the swapped nets' parasitics out of date, so the stage now
+reads them again before its summary. The swap cannot mend the 33 slew misses or the 5 clock pins over 60 ps, which
+need new cells.
