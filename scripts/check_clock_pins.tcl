@@ -72,10 +72,20 @@ proc view_insertion {corner} {
     give_up "no time unit in $view"
   }
   set scale [expr {$unit eq "p" ? 1e-12 : 1e-9}]
+  # the rising edge's table of each clock tree arc, line by line: Tcl takes a whole expression as greedy when its
+  # first quantifier is, so one expression would run on to the file's last table
   set values {}
-  foreach {match table} [regexp -all -inline {timing_type\s*:\s*(?:min|max)_clock_tree_path\s*;.*?values\s*\(([^)]*)\)} $text] {
-    foreach number [regexp -all -inline {[-0-9.eE+]+} $table] {
-      lappend values [expr {$number * $scale}]
+  set state none
+  foreach line [split $text \n] {
+    if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path\s*;} $line]} {
+      set state arc
+    } elseif {$state eq "arc" && [regexp {cell_rise\s*\(} $line]} {
+      set state rise
+    } elseif {$state eq "rise" && [regexp {values\s*\(([^)]*)\)} $line -> table]} {
+      foreach number [regexp -all -inline {[-0-9.eE+]+} $table] {
+        lappend values [expr {$number * $scale}]
+      }
+      set state none
     }
   }
   if {![llength $values]} {

@@ -404,10 +404,13 @@ proc check_chains {partitions} {
 
 switch $design {
   ceq_part {
-    # utilization of cells, taps and macros over the core, 52% within 2 points
+    # utilization of cells, taps and macros over the core, 52% within 2 points; filler cells are no cells here
     set area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
+      if {[$master isFiller]} {
+        continue
+      }
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
     set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
