@@ -160,6 +160,7 @@ module ceq_tb;
   int first_out_cycle = 0;
   int last_out_cycle = 0;
   int last_prb_out_cycle [];
+  int out_cycle [];
 
   event sampled;
 
@@ -295,6 +296,7 @@ module ceq_tb;
     first_dmrs_cycle = new[slots.size()];
     last_dmrs_cycle = new[slots.size()];
     last_prb_out_cycle = new[slots.size()];
+    out_cycle = new[egress.size()];
     $display("case %s: %0d slots, %0d ingress beats, %0d egress beats", name, slots.size(), beats, outs);
   endtask
 
@@ -357,6 +359,7 @@ module ceq_tb;
     if (out_ptr == 0)
       first_out_cycle = cycle;
     last_out_cycle = cycle;
+    out_cycle[out_ptr] = cycle;
     for (k = 0; k < slots.size(); k++)
       if (out_ptr == slot_first_out[k] + symbol_beats(k) - 12)
         last_prb_out_cycle[k] = cycle;
@@ -1170,6 +1173,9 @@ module ceq_tb;
   task automatic run_rob_drain();
     int burst_start;
     int burst_gaps;
+    int first;
+    int last;
+    real per_subcarrier;
     load_case("single");
     out_hold = 1;
     in_limit = slot_first_beat[1] + 8 * symbol_beats(1);
@@ -1195,6 +1201,14 @@ module ceq_tb;
     join
     await_egress();
     check_weight_registers();
+
+    // partition 0 alone must keep a quarter of the block's rate, here in the second slot
+    first = slot_first_out[1] + 8 * symbol_beats(1) - 1;
+    last = egress.size() - 1;
+    per_subcarrier = real'(out_cycle[last] - out_cycle[first]) / real'(last - first);
+    $display("data symbols 9 to 13 of slot 1 left at %0.2f cycles per subcarrier", per_subcarrier);
+    if (per_subcarrier > 4 * CYCLES_PER_SUBCARRIER_MAX)
+      fail($sformatf("%0.2f cycles per subcarrier from one partition, above %0.1f", per_subcarrier, 4 * CYCLES_PER_SUBCARRIER_MAX));
   endtask
 
   // three short slots held in the block with the egress stopped, and partitions idle for one or more slots;
