@@ -64,7 +64,8 @@ def cases(rng):
         # one PRB a symbol, so every PRB goes to reorder bank 0
         "single": [
             slot(1, 4, 13, load=1, slot_start=4, first_crb=100, **single),
-            slot(1, 4, 13, slot_start=4, first_crb=101, interferer=0.5, **single),
+            # an interferer on beam 1 drives its Q residuals below -2^15, into the imaginary sums of R above the diagonal
+            slot(1, 4, 13, slot_start=4, first_crb=101, interferer=20.0, **single),
         ],
         # partitions 1 to 3 own no PRB in some slots between slots in which they do
         "short": [
