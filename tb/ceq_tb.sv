@@ -30,6 +30,7 @@ module ceq_tb;
   localparam int ERROR_LIMIT = 30;
   localparam real CYCLES_PER_SUBCARRIER_MAX = 8.7;
   localparam int WEIGHT_LATENCY_MAX = 28500;
+  localparam int ENGINE_CYCLES_PER_PRB = 430;
 
   typedef struct {
     int nprb;
@@ -1047,6 +1048,11 @@ module ceq_tb;
       fail($sformatf("%0.2f cycles per subcarrier, above %0.1f", per_subcarrier, CYCLES_PER_SUBCARRIER_MAX));
     if (int'(latency[19:0]) > WEIGHT_LATENCY_MAX)
       fail($sformatf("weight latency of %0d cycles, above %0d", latency[19:0], WEIGHT_LATENCY_MAX));
+
+    // the DMRS symbol is offered without a gap, so partition 0's engine runs its 4-layer schedule back to back
+    $display("partition 0 completed %0d PRBs in %0d cycles", span[27:20], span[19:0]);
+    if (int'(span[19:0]) > (int'(span[27:20]) - 1) * ENGINE_CYCLES_PER_PRB)
+      fail($sformatf("WEIGHT_SPAN of %0d cycles over %0d PRBs, more than %0d cycles a PRB", span[19:0], span[27:20], ENGINE_CYCLES_PER_PRB));
   endtask
 
   // out_ready low across symbol boundaries, long enough to fill the reorder buffer once
