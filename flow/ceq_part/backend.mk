@@ -29,8 +29,8 @@ $(PART)/swap.stamp: FORCE | $(PART)/route.stamp
 	@echo "$(PART_SWAP_ARGS)" | flow/stamp.sh $@ $(PART)/route.stamp flow/vt_swap.tcl flow/stage_figures.tcl \
 		flow/ceq_part/summary.tcl
 
-$(PART)/finish.stamp: FORCE | $(PART)/swap.stamp
-	@echo | flow/stamp.sh $@ $(PART)/swap.stamp flow/ceq_part/final_report.tcl flow/ceq_part/final_summary.tcl
+$(PART)/finish.stamp: FORCE | $(PART)/route.stamp
+	@echo | flow/stamp.sh $@ $(PART)/route.stamp flow/ceq_part/final_report.tcl flow/ceq_part/final_summary.tcl
 
 # clock tree, with timing repaired against the built tree
 $(PART_RESULTS)/4_cts.odb: $(PART)/cts.stamp | $(PART_RESULTS)/3_place.odb
@@ -53,20 +53,18 @@ $(PART_RESULTS)/5_4_eco.odb: $(PART)/eco.stamp | $(PART_RESULTS)/5_route.odb
 eco-part: $(PART_RESULTS)/5_4_eco.odb
 	@cat $(PART_REPORTS)/5_4_eco_before_summary.rpt $(PART_REPORTS)/5_4_eco_summary.rpt
 
-# The last setup and hold misses are mended on the routed database by swapping cells between threshold voltages,
-# which changes no wire (flow/vt_swap.tcl). Its result takes the place of 5_route.odb for finishing, and
-# 5_3_fillcell.odb keeps the route as the router left it.
+# Threshold-voltage swap on the routed database (flow/vt_swap.tcl), apart from the build: on part-route-5 it took
+# setup and hold to +2.7 and +0.6 ps, but its GDS left 18 nets open (sign-off's lvs), near the cells that the
+# resizer's own threshold-voltage move had changed. Finishing reads 5_route.odb.
 $(PART_RESULTS)/5_5_swap.odb: $(PART)/swap.stamp | $(PART_RESULTS)/5_route.odb
 	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_swap $(PART_SWAP_ARGS)
 	test -s $@
-	cp $@ $(PART_RESULTS)/5_route.odb
-	cp $(PART_RESULTS)/5_5_swap.sdc $(PART_RESULTS)/5_route.sdc
 
 swap-part: $(PART_RESULTS)/5_5_swap.odb
 	@cat $(PART_REPORTS)/5_5_swap_before_summary.rpt $(PART_REPORTS)/5_5_swap_summary.rpt
 
 # extraction, drop analysis, final netlist and GDS
-$(PART_RESULTS)/6_final.odb: $(PART)/finish.stamp | $(PART_RESULTS)/5_5_swap.odb
+$(PART_RESULTS)/6_final.odb: $(PART)/finish.stamp | $(PART_RESULTS)/5_route.odb
 	$(ORFS_BACKEND) do-finish
 
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb

@@ -55,7 +55,7 @@ $(TOP_HOME)/eco.stamp: FORCE | $(TOP_HOME)/route.stamp
 	@echo "$(TOP_ECO_ARGS)" | flow/stamp.sh $@ $(TOP_HOME)/route.stamp flow/eco.tcl flow/hold_mend.tcl flow/clock_repeat.tcl \
 		flow/stage_figures.tcl flow/ceq_top/summary.tcl
 
-# the threshold-voltage swap on the routed top, as for the partition (flow/vt_swap.tcl)
+# the threshold-voltage swap on the routed top, apart from the build as for the partition (flow/vt_swap.tcl)
 TOP_SWAP_ARGS = SWAP_INPUT=5_3_fillcell.odb SWAP_SDC=5_route.sdc SWAP_OUTPUT=5_5_swap SWAP_MARGIN=2 SWAP_SETUP_KEEP=10 \
 	SWAP_SUMMARY_TCL=$(CURDIR)/flow/ceq_top/summary.tcl
 
@@ -64,8 +64,8 @@ $(TOP_HOME)/swap.stamp: FORCE | $(TOP_HOME)/route.stamp
 		flow/ceq_top/summary.tcl
 
 # the top's GDS holds the partition's, so it follows that layout's content too
-$(TOP_HOME)/final.stamp: FORCE | $(TOP_HOME)/swap.stamp $(PART_RESULTS)/6_final.gds
-	@echo | flow/stamp.sh $@ $(TOP_HOME)/swap.stamp flow/ceq_top/final_report.tcl $(PART_RESULTS)/6_final.gds
+$(TOP_HOME)/final.stamp: FORCE | $(TOP_HOME)/route.stamp $(PART_RESULTS)/6_final.gds
+	@echo | flow/stamp.sh $@ $(TOP_HOME)/route.stamp flow/ceq_top/final_report.tcl $(PART_RESULTS)/6_final.gds
 
 # the partition's abstract from its placement, one session a corner
 $(PART_PLACE_VIEWS)/ceq_part.lef: $(PART_RESULTS)/3_place.odb flow/ceq_top/partition_views.tcl
@@ -133,10 +133,8 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_HOME)/eco.stamp | $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_5_swap.odb: $(TOP_HOME)/swap.stamp | $(TOP_RESULTS)/5_route.odb
 	$(ORFS_TOP_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_swap $(TOP_SWAP_ARGS)
 	test -s $@
-	cp $@ $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_5_swap.sdc $(TOP_RESULTS)/5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.stamp | $(TOP_RESULTS)/5_5_swap.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.stamp | $(TOP_RESULTS)/5_route.odb
 	$(ORFS_TOP_CLOCKED) do-finish
 	$(ORFS_TOP_CLOCKED) do-gds
 
