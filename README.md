@@ -38,15 +38,16 @@ The runs are listed in runs/table.rst. Figures that rest on the fakeram views (t
 Use
 ---
 
-The test command is `make ci`. It runs the model's quality test, the project's own checks on their bad inputs, the four-state RTL run, the partition's flow through placement with its checks, the floorplan check, the top's synthesis with the withdrawn-shape check and its early sign-off, the sign-off command's lock, design and bench checks at both levels, coverage and the mutation check at the top (whose draw covers the partitions' RTL too), and the partition's early sign-off, and ends with a line of passed and failed steps. `bash .ci/run` installs what it needs and runs it. It took 110 minutes at the previous landing, well over the 20 aimed at, because synthesis and placement of the 142,000-cell partition take 30 to 80 minutes and the mutation check 20 to 70, depending on the build machine and its load.
+The test command is `make ci`. It runs the model's quality test, the project's own checks on their bad inputs, the four-state RTL run, the partition's flow through placement with its checks, the floorplan check, the top's synthesis with the withdrawn-shape check and its early sign-off, the sign-off command's lock, design and bench checks at both levels, coverage and the mutation check at the top (whose draw covers the partitions' RTL too), and the partition's early sign-off, and ends with a line of passed and failed steps. `bash .ci/run` installs what it needs and runs it. It took 60 minutes at the previous landing, against the 20 aimed at, because synthesis and placement of the 142,000-cell partition take 30 to 80 minutes; the partition's flow steps now run beside the others.
 
 | target | what it does |
 | --- | --- |
 | `make cases` | writes the testbench vectors in tests/cases from the bit-accurate model |
 | `make quality` | the receiver quality test of the model against the ideal MMSE-IRC |
 | `make synth-part`, `make place-part` | the partition through synthesis and placement, in build/ceq_part |
-| `make cts-part`, `make route-part`, `make eco-part`, `make finish-part`, `make views-part` | the partition's clock tree, routing, engineering change on the routed database (flow/eco.tcl: a second route in full, outside the build), GDS and its views for the top |
-| `make synth-top`, `make place-top`, `make cts-top`, `make route-top`, `make eco-top`, `make final-top` | the top level, in build/ceq_top (`eco-top` outside the build, as for the partition) |
+| `make cts-part`, `make route-part`, `make finish-part`, `make views-part` | the partition's clock tree, routing, GDS and its views for the top |
+| `make eco-part`, `make swap-part`, `make eco-top`, `make swap-top` | changes on a routed database, outside the build: repair with a second route in full (flow/eco.tcl), and threshold-voltage swaps (flow/vt_swap.tcl), whose GDS left nets open in part-route-5 |
+| `make synth-top`, `make place-top`, `make cts-top`, `make route-top`, `make final-top` | the top level, in build/ceq_top |
 | `make own-checks` | the project's own checks: scan flush, four-state run, full slot, flat timing, floorplan targets |
 | `make check-bad-inputs` | each own check on its bad input from tests/cases, passing only when the expected figures fail |
 | `make ci` | the checks that run at every landing |
