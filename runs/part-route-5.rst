@@ -150,8 +150,7 @@ use, so the run was stopped: this OpenROAD's detailed router routes every net th
 that the change had left in place. On the flow's small gcd design, a second ``detailed_route`` in the same session
 after 39 hold buffers also assigned tracks to every net and routed the whole design again (wire length 758 to 961
 um). A change on a routed database therefore costs a whole detailed route here; the stage now takes every signal
-wire off before routing, and stands outside the build. part-route-5 is finished from its route after the
-threshold-voltage swap below, which needs no routing.
+wire off before routing, and stands outside the build.
 
 Threshold-voltage swap
 ----------------------
@@ -179,3 +178,18 @@ Its first trial showed -1,462 ps of setup in the same session, against +0.2 ps w
 with the same parasitics: the router's callbacks leave the swapped nets' parasitics out of date, so the stage now
 reads them again before its summary. The swap cannot mend the 33 slew misses or the 5 clock pins over 60 ps, which
 need new cells.
+
+The swapped partition's sign-off run then failed lvs, which passes on the routed database as it is:
+
+.. code-block:: text
+
+   FAIL  lvs          5 of 7 items passed, 2567 s
+           fail gds/wires: 17 wires, vias or pins of the database are missing from the GDS: on M2 at 84.936 6.057 um, ...
+           fail opens: 18 of 146007 nets open: u_engine/_01183_ (u_engine/least[21]$_DFFE_PP_/QN on M1 at 103.367
+           229.194 um does not reach u_engine/_69334_/A), ...
+
+The GDS stream also joined 19 wire segments with short edges, which the unswapped database does not have. The
+opens lie around ``u_engine/least``, where the resizer's threshold-voltage move worked; the pins of the swapped
+scan flop are drawn alike in all three threshold voltages, so the move seems to have changed the wires of the nets
+it touched rather than the cells' pins, but this was not traced further. The swap stage therefore stays out of the
+build, and part-route-5 is finished from its routed database as it is.

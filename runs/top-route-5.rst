@@ -43,8 +43,10 @@ Finishing
 
 The flow's final report read no setup violation (worst +51.86 ps) but 52 hold violations, the worst -23.09 ps from
 ``in_valid`` to ``u_distributor/beat_valid``, whose clock arrives at 649.9 ps at the fast corner against 558.5 ps
-at the reference from which the port's delay counts. The threshold-voltage swap (``make swap-top``) made 67 cells on those paths slower; the input paths have
-little else to slow, so the hold left in its summary went from -21.0 ps (5 endpoints) to -17.5 ps (3 endpoints).
+at the reference from which the port's delay counts. The threshold-voltage swap (``make swap-top``) made 67 cells on
+those paths slower, which took the hold in its summary from -21.0 ps (5 endpoints) to -17.5 ps (3 endpoints); it
+stays out of the build, as at the partition, whose swapped GDS left nets open, and the top's GDS is finished from
+its routed database as it is.
 
 The first GDS merge stopped on the partition's fakeregfile, which has no layout; the merge now lets every ``fake*``
 cell stay empty (flow/ceq_top/config.mk).
