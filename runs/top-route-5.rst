@@ -3,11 +3,9 @@ Top level routed against part-route-5 (top route-5)
 
 The top was placed from the frozen RTL with the reset and scan constraints of this landing (``make place-top``),
 then built through its clock tree, routing and finishing (``make final-top``, 8 threads) against part-route-5's
-views as they stood before the partition's threshold-voltage swap (insertion delay 440.5 ps at SS and 272.1 ps at
-FF, the midpoint of its port registers). The partition's swap changed no clock cell and no port, and its new views
-and GDS were read from there on: the top's own swap, final report and GDS (the flow's ``run``, ``do-finish`` and
-``do-gds`` targets with the committed settings, called directly), and the sign-off run. ``make`` itself will build
-the top's clock tree again against the new views.
+routed views (insertion delay 440.5 ps at SS and 272.1 ps at FF, the midpoint of its port registers). The final
+report and GDS were made again with the flow's ``do-finish`` and ``do-gds`` targets, called directly with the
+committed settings, once the GDS merge had been fixed and the partition finished again from its routed database.
 
 Clock tree
 ----------
