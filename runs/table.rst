@@ -168,14 +168,24 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not recorded
    * - part-route-5
      - ceq_part
-     - detailed route with the RAM gap, the reorder fixes and the clock tree of short nets; engineering change, GDS and sign-off running at the time of this record
-     - +4.5 at global route; -2.6 extracted after detailed routing, 5 endpoints
+     - GDS and views from the routed database with the RAM gap, the reorder fixes and the clock tree of short nets, and a whole sign-off run; the engineering change stopped at 2.0 million router violations, and the threshold-voltage swap left nets open, so neither is in the build
+     - +4.5 at global route; -2.6 extracted after detailed routing, 5 endpoints (sign-off alike)
      - -0.005 extracted
-     - +9.7 at global route; -10.5 extracted at the fast corner, 18 endpoints
+     - +9.7 at global route; -10.5 extracted at the fast corner, 18 endpoints (sign-off alike)
      - 0 at global route
      - 0 router violations (3 h 51 min); 43,737 after the first iteration
      - 145,913 after global route
      - 21,667 after global route
+   * - top route-5
+     - ceq_top
+     - clock tree, routing and GDS against part-route-5's views, and a whole sign-off run
+     - +7.2 at global route; +51.9 in the final report
+     - 0.0
+     - +10.0 at global route; -23.1 in the final report at the fast corner, from in_valid (52 endpoints in the flow's constraints)
+     - 0 at global route
+     - 0 router violations (1 h 14 min, 8 threads); 15,032 after the first iteration
+     - 36,439 after routing, partitions aside
+     - not recorded
 
 The picture runs/images/ceq_part_place.png is written by flow/save_image.tcl from the detailed placement of trial-3, each unit in its own highlight colour: the weight engine fills the north and middle of the partition around the five RAMs, and the input buffer, front end, accumulator, lanes and return lie along the south edge next to their pins.
 
@@ -186,5 +196,9 @@ The picture runs/images/ceq_part_route.png is the routing picture that the flow'
 the north corners and the covariance RAM between them, and the ports along the south edge.
 
 The picture runs/images/ceq_part_route5.png is written by flow/save_image.tcl (500 pixels wide) from part-route-5's
-routed database before its engineering change: the same units as in trial-3's placement, with each weight RAM stack
-now split by its 2.16 um gap.
+routed database: the same units as in trial-3's placement, with each weight RAM stack now split by its 2.16 um gap.
+
+The picture runs/images/ceq_top_route5.png is the routing picture that the flow's final report writes for top
+route-5 (reports/asap7/ceq_top/base/final_routing.webp.png in the top's build folder): the four partitions along
+the north edge, the distributor and return buses along the strip below them, and the reorder RAM column at the
+east end.
