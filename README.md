@@ -5,7 +5,7 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 ![placed top level](runs/images/ceq_top_place.png)
 
-The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze). The partition was routed a first time (part-route-4), and its sign-off run found, besides its size, a net that the scan reorder left with a port's name, slew over the limit on 40 pins, clock slew over its limit at 214 clock pins, two `scan_out` ports without a buffer, a hold miss of 6.6 ps and two spacing violations where the RAMs of a stack abut. The flow now fixes each of these: the reorder renames the net and buffers every `scan_out` port, repair keeps slew margin, the RAMs of a stack stand 2.16 um apart, the clock trees of both levels are built from short nets (doc/plan.rst, Clock trees), and an engineering change stage on the routed database (flow/eco.tcl) repairs hold, slew and far clock pins on the extracted parasitics; that stage had not yet finished on a routed database at this landing. The partition has been routed again with all of these (part-route-5): its clock tree stage estimates one clock pin over 55 ps, against 1,847 before, and its detailed route took 3 h 51 min and left no violation. Extracted before the engineering change it reads -2.6 ps setup (5 endpoints), -10.5 ps hold (18 endpoints) and 13 clock pins over 55 ps at the slow or fast corner; the engineering change, GDS, views and sign-off run had not finished at this landing. The top's derated routing layers and new clock tree were tried against part-route-4's views (top trial-3), and its route, GDS and sign-off wait for part-route-5's views, as does flat timing across the levels. The partition is more than five times its planned size, which is why one detailed route fills the build machine, and the mutation score is one mutant below its bar. signoff/pending lists the open items of the checks run so far.
+The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze). Both levels now have a routed database, GDS and a whole `signoff run` on it: the partition as routed in part-route-5 (detailed route 3 h 51 min, no violation) and the top built against its views in top route-5 (detailed route 1 h 14 min, no violation). Most checks pass at both levels, among them equivalence with the synthesized netlist, lvs, drc, static IR, crossings, the clock checks of the top and the partition's gate-level runs and mutation score. What fails is listed in signoff/pending with its figure: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check's proof; at the top, hold by 15.2 ps at the ingress registers, slew on the test-mode net, the placement abstract of the partition that its layout holds, the gate-level runs (an RTL assertion that random starts reach) and the mutation score. Two ways of mending the routed databases were tried and stand outside the build: an engineering change with new cells (flow/eco.tcl), since this OpenROAD's detailed router routes every net again, which costs a whole detailed route, and a threshold-voltage swap (flow/vt_swap.tcl), which met timing in the partition but whose GDS left nets open. The partition is more than five times its planned size, which is why one detailed route fills the build machine.
 
 Targets
 -------
