@@ -19,17 +19,19 @@ Targets
 | receiver quality | SINR within 2.5 dB of the ideal MMSE-IRC, unit gain within 0.5 dB, noise variance within 2 dB | met at 1 and 4 layers, with and without an interferer | `make quality` |
 | residual covariance | stored diagonal equal to 3/64 of the injected noise variance | within 4 standard errors at 1 and 4 layers, band edges included | `make quality` |
 | control outputs after reset | never unknown | none unknown | `make check-xprop` (Icarus, four-state) |
-| partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis; 130,790 in sign-off's count, buffers and ties aside | trial-3, `signoff run` on part-route-4 |
+| partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis; 130,790 in sign-off's count, buffers and ties aside | trial-3, `signoff run` on part-route-5 |
 | top cells | about 14,000 (sign-off bar 28,050) | 27,082 at synthesis, partitions aside | `make synth-top` on the frozen RTL |
-| core_clk at SS, partition | placed WNS no worse than -62 ps; no negative slack after routing | +82.8 ps after detailed placement (trial-3); after routing, +1.7 ps setup and -6.6 ps hold (one endpoint at FF) in part-route-4, confirmed by sign-off's slack check, and -2.6 ps setup and -10.5 ps hold extracted in part-route-5 before its engineering change | trial-3, part-route-4, part-route-5 |
-| core_clk at SS, top | placed WNS no worse than -62 ps | +102.7 ps after placement on the frozen RTL; no setup violation left by repair at global route against the routed partition | `make place-top`, top route-4 |
-| SLVT share | at most 25% of cells | 13.9% (partition), 12.7% (top) | trial-3, `make check-floorplan-top` on the frozen RTL's placement |
-| partition utilization | 52% | 51.4% after detailed placement | trial-3 |
-| outline | 2:1, long edge south | 695.5 x 347.8 um, channels 10.9 um | `make check-floorplan-top` on the frozen RTL's placement |
+| core_clk at SS, partition | placed WNS no worse than -62 ps; no negative slack after routing | +82.8 ps after detailed placement (trial-3); after routing, -2.6 ps setup (5 endpoints) and -10.5 ps hold at FF (18 endpoints), in the flow's extraction and in sign-off's slack check alike | trial-3, part-route-5 |
+| core_clk at SS, top | placed WNS no worse than -62 ps | +102.7 ps after placement on the frozen RTL; after routing no setup miss (+51.9 ps in the final report) and -15.2 ps hold at FF on 3 ingress endpoints in sign-off's slack check | `make place-top`, top route-5 |
+| SLVT share | at most 25% of cells | 13.5% (partition), 9.9% (top) after routing | `make check-floorplan-part`, `make check-floorplan-top` with CHECK_STAGE=6_final on part-route-5 and top route-5 |
+| partition utilization | 52% within 2 points | 51.4% after detailed placement, 55.2% after routing (a miss) | trial-3, `make check-floorplan-part CHECK_STAGE=6_final` on part-route-5 |
+| outline | 2:1, long edge south | 695.5 x 347.8 um, channels 10.9 um | `make check-floorplan-top CHECK_STAGE=6_final` on top route-5 |
 | scan chains | every chain flushes | the 8 partition chains pass on the final netlist of the routed partition; the top's chains are whole in its placement (8,798 flops in 8 chains) but not yet flushed with the partitions | `make check-scan-part CHECK_STAGE=6_final` on part-route-4, `make check-floorplan-top` |
 | coverage | 90% of lines and of branches | 99.5% of lines, 99.0% of branches | `signoff run --only coverage` at the top, on the frozen RTL with its later change |
-| skew at the partition pins | at most 50 ps against the top's boundary registers | -48.6 to +16.9 ps at SS and FF against the routed partition's views, after the top's global route | top route-4 |
-| mutants | 26 of 30, and 14 of 20 in control | 25 of 30, 18 of 20 in control; the five survivors are unreachable from the ports (signoff/pending) | `signoff run --only mutants` on the frozen RTL with its later change, bench with the held-back last slot of `test=short_slots` |
+| skew at the partition pins | at most 50 ps against the top's boundary registers | partition pins within 15 ps of each other, each within 13 ps of the top registers' mean less the partition's insertion delay, at SS and FF | `make check-clock-pins` on top route-5 |
+| static IR drop | at most 1.0% in the partition, 2.0% at the top | 0.55% (partition), 0.67% on VDD and 0.78% on VSS (top) | `signoff run` (ir) on part-route-5 and top route-5 |
+| boundary skew in flat timing | at most 50 ps between top and partition registers on boundary paths | 261 ps at SS and 171 ps at FF on one path into u_part0's input buffer, with 2,772 drivers left without parasitics; not yet traced (signoff/pending) | `make check-flat-timing` on part-route-5 and top route-5 |
+| mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 19 of 20; top 25 of 30 and 18 of 20, whose five survivors are unreachable from the ports (signoff/pending) | `signoff run` on part-route-5 and top route-5 |
 
 Known weaknesses of the bench: `test=short_slots` accepts the performance figures of any later slot once the next slot's DMRS has arrived, so the order of the reports is checked only through the latency bounds; its three-slot case rests on a tuned 900-cycle ingress hold, which nothing at the pins confirms; no run starts a slot while three slots still wait for weights (the outcome that doc/interface.rst gives for it, the oldest slot's figures dropped, is not exercised); and one-layer PRBs reach partitions 1 to 3 only in that run's fifth slot.
 
