@@ -5,7 +5,7 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 ![placed top level](runs/images/ceq_top_place.png)
 
-The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze). Both levels now have a routed database, GDS and a whole `signoff run` on it: the partition as routed in part-route-5 (detailed route 3 h 51 min, no violation) and the top built against its views in top route-5 (detailed route 1 h 14 min, no violation). Most checks pass at both levels, among them equivalence with the synthesized netlist, lvs, drc, static IR, crossings, the clock checks of the top and the partition's gate-level runs and mutation score. What fails is listed in signoff/pending with its figure: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check's proof; at the top, hold by 15.2 ps at the ingress registers, slew on the test-mode net, the placement abstract of the partition that its layout holds, the gate-level runs (an RTL assertion that random starts reach) and the mutation score. Two ways of mending the routed databases were tried and stand outside the build: an engineering change with new cells (flow/eco.tcl), since this OpenROAD's detailed router routes every net again, which costs a whole detailed route, and a threshold-voltage swap (flow/vt_swap.tcl), which met timing in the partition but whose GDS left nets open. The partition is more than five times its planned size, which is why one detailed route fills the build machine.
+The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-5.rst): the partition as routed in part-route-5 (detailed route 3 h 51 min, no violation) ends SIGNOFF OPEN with 22 checks passed, and the top, built against its views in top route-5 (detailed route 1 h 14 min, no violation), ends SIGNOFF FAIL with 22 passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing and power pass at both levels, as do the partition's gate-level runs and mutation score and the top's clock checks. What fails is listed in signoff/pending with its figure: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check's proof; at the top, hold by 15.2 ps at three ingress registers, slew on the test-mode net, the placement abstract of the partition that its layout holds, the gate-level runs (stopped by an RTL assertion that random starts reach), the RTL check (per-partition registers that synthesis merged), the levels check and the mutation score. Flat timing across the levels reads 261 ps of skew on one boundary path, which the project's own clock check at the partition pins does not see, and is not yet traced. Two ways of mending a routed database were tried and stand outside the build: an engineering change with new cells (flow/eco.tcl), which costs a whole detailed route because this OpenROAD's router routes every net again, and a threshold-voltage swap (flow/vt_swap.tcl), which met the partition's timing but whose GDS left nets open. The partition is more than five times its planned size, which is why one detailed route fills the build machine.
 
 Targets
 -------
