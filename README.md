@@ -26,7 +26,7 @@ Targets
 | SLVT share | at most 25% of cells | 13.5% (partition), 9.9% (top) after routing | `make check-floorplan-part`, `make check-floorplan-top` with CHECK_STAGE=6_final on part-route-5 and top route-5 |
 | partition utilization | 52% within 2 points | 51.4% after detailed placement, 55.2% after routing (a miss) | trial-3, `make check-floorplan-part CHECK_STAGE=6_final` on part-route-5 |
 | outline | 2:1, long edge south | 695.5 x 347.8 um, channels 10.9 um | `make check-floorplan-top CHECK_STAGE=6_final` on top route-5 |
-| scan chains | every chain flushes | the 8 partition chains pass on the final netlist of the routed partition; the top's chains are whole in its placement (8,798 flops in 8 chains) but not yet flushed with the partitions | `make check-scan-part CHECK_STAGE=6_final` on part-route-4, `make check-floorplan-top` |
+| scan chains | every chain flushes | the 8 partition chains flush on part-route-5's final netlist; the top's 8 chains hold 93,858 flops through the top's segment and u_part0 to u_part3, and their flush on top route-5's final netlist had not ended at this landing | `make check-scan-top CHECK_STAGE=6_final` on part-route-5 and top route-5 |
 | coverage | 90% of lines and of branches | 99.5% of lines, 99.0% of branches | `signoff run --only coverage` at the top, on the frozen RTL with its later change |
 | skew at the partition pins | at most 50 ps against the top's boundary registers | partition pins within 15 ps of each other, each within 13 ps of the top registers' mean less the partition's insertion delay, at SS and FF | `make check-clock-pins` on top route-5 |
 | static IR drop | at most 1.0% in the partition, 2.0% at the top | 0.55% (partition), 0.67% on VDD and 0.78% on VSS (top) | `signoff run` (ir) on part-route-5 and top route-5 |
