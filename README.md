@@ -33,7 +33,7 @@ Targets
 | boundary skew in flat timing | at most 50 ps between top and partition registers on boundary paths | 261 ps at SS and 171 ps at FF on one path into u_part0's input buffer, with 2,772 drivers left without parasitics; not yet traced (signoff/pending) | `make check-flat-timing` on part-route-5 and top route-5 |
 | mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 19 of 20; top 25 of 30 and 18 of 20, whose five survivors are unreachable from the ports (signoff/pending) | `signoff run` on part-route-5 and top route-5 |
 
-Known weaknesses of the bench: `test=short_slots` accepts the performance figures of any later slot once the next slot's DMRS has arrived, so the order of the reports is checked only through the latency bounds; its three-slot case rests on a tuned 900-cycle ingress hold, which nothing at the pins confirms; no run starts a slot while three slots still wait for weights (the outcome that doc/interface.rst gives for it, the oldest slot's figures dropped, is not exercised); and one-layer PRBs reach partitions 1 to 3 only in that run's fifth slot.
+Known weaknesses of the bench: `test=short_slots` accepts the performance figures of any later slot once the next slot's DMRS has arrived, so the order of the reports is checked only through the latency bounds; its three-slot case rests on a tuned 900-cycle ingress hold, which nothing at the pins confirms; no run starts a slot while three slots still wait for weights (the outcome that doc/interface.rst gives for it, the oldest slot's figures dropped, is not exercised); and one-layer PRBs reach partitions 1 to 3 only in that run's fifth slot. No run makes the weight engine wait on the lanes before it writes a new slot's weights (doc/plan.rst), since a new slot's DMRS always queues behind the old slot's data, so that interlock is never exercised.
 
 The runs are listed in runs/table.rst. Figures that rest on the fakeram views (typical timing only) are estimates.
 
