@@ -33,6 +33,14 @@ module ceq_cov_accum (
   input  logic         bank_release
 );
 
+  // assertions count from the first reset, since a start from any state may break them before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   localparam int ENTRIES = 36;
   localparam int ESTIMATE_WORDS = 16;
   localparam int INFO_BITS = 7 + 2 + 16 + 1;
@@ -233,7 +241,7 @@ module ceq_cov_accum (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && checking)
       assert (!(bank_release && !bank_ready));
   end
 
@@ -422,7 +430,7 @@ module ceq_cov_accum (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && checking)
       assert (!(total_last && estimate_ready));
   end
 

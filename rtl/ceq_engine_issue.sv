@@ -23,6 +23,14 @@ module ceq_engine_issue
   output op_t        op
 );
 
+  // assertions count from the first reset, since a start from any state may break them before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   typedef enum logic [2:0] {
     PH_IDLE,
     PH_FRONT,
@@ -674,7 +682,7 @@ module ceq_engine_issue
 
   // the previous PRB has issued its last operation when the next one starts
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(first_cycle || second_cycle) || decoded.phase == PH_IDLE);
     end
   end

@@ -38,6 +38,14 @@ module ceq_frontend
   output logic [83:0]  estimate_halves
 );
 
+  // assertions count from the first reset, since a start from any state may break them before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   localparam int PORTS = 8;
 
   logic               blocked;
@@ -289,7 +297,7 @@ module ceq_frontend
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && checking)
       assert (!(residual_update && ring_rotate));
   end
 

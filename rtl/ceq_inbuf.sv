@@ -38,6 +38,14 @@ module ceq_inbuf
   output logic         credit
 );
 
+  // assertions count from the first reset, since a start from any state may break them before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   localparam int BEAT_BITS = 2 + 256 + 4 + 7 + 1 + 2 + 1 + 1 + 1 + 2 + 16 + 1;
   localparam int COUNT_BITS = $clog2(INBUF_DEPTH + 1);
 
@@ -104,7 +112,7 @@ module ceq_inbuf
   assign head_valid = count != '0;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(push && full));
       assert (!(pop && !head_valid));
     end

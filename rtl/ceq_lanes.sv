@@ -44,6 +44,14 @@ module ceq_lanes #(
   output logic         rec_first_sym
 );
 
+  // assertions count from the first reset, since a start from any state may break them before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   localparam logic [7:0] SIDE_BASE = 8'd207;
 
   logic             active;
@@ -493,7 +501,7 @@ module ceq_lanes #(
 
     // a record leaves within 8 cycles of its last layer, before the lane's next result arrives
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checking) begin
         assert (!(round_done && result_lanes[k] && record_full && !handoff[k]));
       end
     end

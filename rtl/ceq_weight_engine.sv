@@ -33,6 +33,14 @@ module ceq_weight_engine
   input  logic         lanes_tag
 );
 
+  // assertions count from the first reset, since a start from any state may break them before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   localparam int LOAD = 2;
   localparam int LOAD_FLOOR = 10;
   localparam logic [14:0] GAIN = 15'd20066;
@@ -1004,7 +1012,7 @@ module ceq_weight_engine
   assign finish = side_next;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!finish || (write_go && write_count == 2'd3));
     end
   end
