@@ -76,6 +76,10 @@ export POST_CTS_TCL = $(TOP_DIR)/cts.tcl
 export TOP_SDC = $(TOP_DIR)/flow.sdc
 export HOLD_SLACK_MARGIN = 10
 
+# Routed nets read up to 0.38 ns of slew at SS against the 0.32 ns limit after a repair without margin (top
+# route-5), so repair keeps 30% in hand, as in the partition.
+export SLEW_MARGIN = 30
+
 # routing layers: M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,16 +1,22 @@
 create_clock -name core_clk -period 1250 [get_ports core_clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
-# test mode only selects the reset source, and both its values are signed off as modes
-set_case_analysis 0 [get_ports test_mode]
-
 source flow/ceq_top/constraints.sdc
 source flow/ceq_top/func_ports.sdc
+
+# Hold at the ingress ports lost up to 25 ps from global route to the routed database (top route-5), so the flow
+# repairs it against inputs 30 ps earlier than the port budget.
+set_input_delay {*}$core_outside -min -30 [get_ports {in_valid in_sym in_slot in_data* out_ready}]
 
 # Scan shift paths are timed at the functional period with scan_en left free, so one run closes both modes.
 # scan_en itself is constant in each signed-off mode, so its own paths are not timed.
 set_input_delay {*}$core_outside 0 [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# test_mode only selects the reset source, and both its values are signed off as modes. It is left free here, like
+# scan_en, because a port held by case analysis gets no input buffer and its net no repair.
+set_input_delay {*}$core_outside 0 [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
 
 # The reset pins are clocked inputs in shift, with their hold from the mean clock arrival, so the flow times them as
 # in shift, at the functional periods, and repairs their hold. Their functional bounds (one period from the pin,

@@ -7,12 +7,12 @@ TOP_RTL = $(if $(wildcard designs/ceq_top.json),$(shell python3 -c 'import json;
 ORFS_TOP_WITH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ceq_top/config.mk \
 	WORK_HOME=$(TOP_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" PART_VIEWS=$(2) TOP_VIEWS=$(1) \
 	PART_INSERTION="$(PART_INSERTION)"
-ORFS_TOP = $(call ORFS_TOP_WITH,$(TOP_VIEWS),$(PART_PLACE_VIEWS))
+ORFS_TOP = $(call ORFS_TOP_WITH,$(TOP_VIEWS),$(PART_VIEWS))
 TOP_VIEWS = $(TOP_HOME)/views
 
-# The top's floorplan and placement read the partition's abstract from its placement, which has the routed
-# partition's outline and pins, so that they can run while the partition is routed. From the clock tree on, the
-# top reads the routed partition's views.
+# The top's layout holds the routed partition's abstract from its floorplan on, since the placement's abstract has
+# smaller obstructions. Until the top's clock tree is built, its timing reads the partition's views from placement,
+# whose arcs have no clock tree inside the partition, as the top's ideal clocks have none either.
 PART_PLACE_VIEWS = $(abspath $(PART))/views_place
 PART_VIEWS = $(abspath $(PART))/views
 
@@ -106,7 +106,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_HOME)/synth.stamp | build/macros/shapes.txt
 	$(ORFS_TOP) clean_synth
 	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_HOME)/floorplan.stamp $(PART_PLACE_VIEWS)/ceq_part.lef $(TOP_VIEWS)/ceq_part_slow.lib \
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_HOME)/floorplan.stamp $(PART_VIEWS)/ceq_part.lef $(TOP_VIEWS)/ceq_part_slow.lib \
 		$(TOP_VIEWS)/ceq_part_fast.lib | $(TOP_RESULTS)/1_2_yosys.v
 	$(ORFS_TOP) do-1_synth do-floorplan
 
