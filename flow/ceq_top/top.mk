@@ -19,7 +19,8 @@ PART_VIEWS = $(abspath $(PART))/views
 # The partition's clock insertion delay (slow, fast; ps) to which the top balances the partition's clock pins: the
 # midpoint of the arrivals at its port registers in its final report, once it is routed.
 PART_SUMMARY = $(PART_REPORTS)/6_final_summary.rpt
-PART_INSERTION = $(if $(wildcard $(PART_SUMMARY)),$(shell flow/ceq_top/part_insertion.sh $(PART_SUMMARY)),no_routed_partition)
+# It is read when a recipe runs, not when make starts, since a build from a clean checkout routes the partition first.
+PART_INSERTION = $(shell flow/ceq_top/part_insertion.sh $(PART_SUMMARY) 2>/dev/null || echo no_routed_partition)
 ORFS_TOP_CLOCKED = $(call ORFS_TOP_WITH,$(TOP_VIEWS)/clocked,$(PART_VIEWS))
 
 .PHONY: synth-top place-top cts-top route-top swap-top eco-top final-top ci-top-synth
