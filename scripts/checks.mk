@@ -50,7 +50,7 @@ check-scan-top: check-scan-part
 	$(call need_odb,ceq_top,$(TOP_RESULTS),$(CHECK_STAGE))
 	$(TOP_CHECKS) run RUN_SCRIPT=$(CURDIR)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist_$(CHECK_STAGE) \
 		NETLIST=$(abspath $(CHECKS_DIR))/netlists/ceq_top.v
-	scripts/scan_flush.sh $(CHECKS_DIR)/scan_ceq_top ceq_top --report $(TOP_REPORTS)/scan_chains.txt \
+	scripts/scan_flush.sh $(CHECKS_DIR)/scan_ceq_top ceq_top --block ceq_part --report $(TOP_REPORTS)/scan_chains.txt \
 		--report $(PART_REPORTS)/scan_chains.txt:4 $(CHECKS_DIR)/netlists/ceq_top.v $(CHECKS_DIR)/netlists/ceq_part.v
 
 # Flat timing across the hierarchy from the final netlists and parasitics that signoff writes for each level, one

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/scan_flush.sh OUT_DIR DESIGN --report CHAIN_REPORT[:COPIES]... NETLIST...
+# usage: scripts/scan_flush.sh OUT_DIR DESIGN [--block MODULE]... --report CHAIN_REPORT[:COPIES]... NETLIST...
 set -u
 cd "$(dirname "$0")/.."
 
@@ -11,17 +11,22 @@ fail() {
 out=$1
 design=$2
 shift 2
+blocks=()
 reports=()
-while [ $# -gt 0 ] && [ "$1" = --report ]; do
-  reports+=("$2")
+while [ $# -gt 1 ]; do
+  case $1 in
+    --block) blocks+=("$2") ;;
+    --report) reports+=("$2") ;;
+    *) break ;;
+  esac
   shift 2
 done
 netlists=("$@")
 
 mkdir -p "$out"
-rm -rf "$out/obj" "$out"/*.log "$out/cells.v" "$out/physical.v"
+rm -rf "$out/obj" "$out"/*.log "$out/cells.v" "$out/physical.v" "$out/blocks.vlt"
 
-for tool in verilator yosys timeout awk; do
+for tool in verilator yosys make timeout awk; do
   command -v $tool >/dev/null || fail missing "no $tool"
 done
 [ ${#reports[@]} -gt 0 ] || fail missing "no chain report given"
@@ -97,15 +102,31 @@ if awk -v top="$design" '/^module / { name = $2; sub(/\(.*/, "", name); inside =
   defines="$defines -DWITH_CFG_CLOCK"
 fi
 
-# Build with two jobs and without C++ optimization. The Liberty models keep every flop's D input live, so the whole
-# netlist is compiled, and the shift itself takes under a second either way.
-if ! timeout 3600 verilator --binary --timing -j 2 --build-jobs 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+# A block is verilated once and its model shared by every instance. Verilator's front end ran over half an hour on
+# the top flattened with its four partitions.
+options=()
+if [ ${#blocks[@]} -gt 0 ]; then
+  echo '`verilator_config' >"$out/blocks.vlt"
+  for block in "${blocks[@]}"; do
+    grep -q "^module $block " "${netlists[@]}" || fail missing "no module $block in ${netlists[*]}"
+    echo "hier_block -module \"$block\"" >>"$out/blocks.vlt"
+  done
+  options=(--hierarchical "$out/blocks.vlt")
+fi
+
+# Verilate first and compile apart, without C++ optimization. A make of Verilator's own in parallel verilates a
+# block once for each of its outputs, two runs of 3 GB into one folder. The Liberty models keep every flop's D input
+# live, so the whole netlist is compiled, and the shift itself takes seconds either way.
+if ! timeout 3600 verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING "${options[@]}" \
     --top-module scan_flush_tb $defines --Mdir "$out/obj" -o flush \
     "$out/cells.v" "$out/physical.v" scripts/models/ICGx1_ASAP7_75t_R.v tb/models/*.v "${netlists[@]}" scripts/scan_flush_tb.sv \
     >"$out/build.log" 2>&1; then
   grep -m 5 -i error "$out/build.log"
-  fail crashed "Verilator build, see $out/build.log"
+  fail crashed "Verilator run, see $out/build.log"
+fi
+if ! timeout 1800 make -j 4 -C "$out/obj" -f Vscan_flush_tb.mk OPT_FAST=-O0 OPT_SLOW=-O0 >>"$out/build.log" 2>&1; then
+  grep -m 5 -i error "$out/build.log"
+  fail crashed "C++ build, see $out/build.log"
 fi
 
 # shift
