@@ -98,6 +98,10 @@ check-bad-inputs:
 	scripts/expect_fail.sh $(BAD_OUT)/scan.log scan_flush_broken_chain_chain2 scan_flush_broken_chain_chain5 -- \
 		scripts/scan_flush.sh $(BAD_OUT)/scan broken_chain --report $(BAD)/broken_chain/scan_chains.txt \
 		$(BAD)/broken_chain/broken_chain.v
+	scripts/expect_fail.sh $(BAD_OUT)/scan_block.log scan_flush_broken_block_chain2 scan_flush_broken_block_chain5 -- \
+		scripts/scan_flush.sh $(BAD_OUT)/scan_block broken_block --block broken_block_part \
+		--report $(BAD)/broken_chain/broken_block_chains.txt --report $(BAD)/broken_chain/broken_block_part_chains.txt:2 \
+		$(BAD)/broken_chain/broken_block.v
 	scripts/expect_fail.sh $(BAD_OUT)/flat_spef.log flat_spef_func_slow -- env $(FLAT_BAD) \
 		FLAT_NETLISTS="$(BAD)/flat_timing/mini_part.v $(BAD)/flat_timing/mini_top.v" \
 		FLAT_PART_SPEF=$(BAD)/flat_timing/no_such.spef FLAT_SDC=$(BAD)/flat_timing/constrained.sdc \
