@@ -102,8 +102,8 @@ if awk -v top="$design" '/^module / { name = $2; sub(/\(.*/, "", name); inside =
   defines="$defines -DWITH_CFG_CLOCK"
 fi
 
-# A block is verilated once and its model shared by every instance. Verilator's front end ran over half an hour on
-# the top flattened with its four partitions.
+# A block is verilated once and its model shared by every instance. The top flattened with its four partitions
+# kept Verilator's front end busy for over half an hour.
 options=()
 if [ ${#blocks[@]} -gt 0 ]; then
   echo '`verilator_config' >"$out/blocks.vlt"
@@ -114,9 +114,9 @@ if [ ${#blocks[@]} -gt 0 ]; then
   options=(--hierarchical "$out/blocks.vlt")
 fi
 
-# Verilate first and compile apart, without C++ optimization. A make of Verilator's own in parallel verilates a
-# block once for each of its outputs, two runs of 3 GB into one folder. The Liberty models keep every flop's D input
-# live, so the whole netlist is compiled, and the shift itself takes seconds either way.
+# Verilate and compile in two steps, without C++ optimization. Verilator's own parallel make verilates a block once
+# for each of its two outputs, at the same time and into the same folder. The Liberty models keep every flop's D
+# input live, so the whole netlist is compiled, and the shift itself takes seconds either way.
 if ! timeout 3600 verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING "${options[@]}" \
     --top-module scan_flush_tb $defines --Mdir "$out/obj" -o flush \
     "$out/cells.v" "$out/physical.v" scripts/models/ICGx1_ASAP7_75t_R.v tb/models/*.v "${netlists[@]}" scripts/scan_flush_tb.sv \
