@@ -25,7 +25,7 @@ build/macros.stamp: FORCE
 
 $(PART)/synth.stamp: FORCE | build/macros.stamp
 	@echo "$(DONT_USE_CELLS)" | flow/stamp.sh $@ build/macros.stamp flow/ceq_part/config.mk $(PART_RTL) \
-		flow/ceq_part/flow.sdc flow/ceq_part/constraints.sdc
+		flow/ceq_part/synth_prepare.tcl flow/ceq_part/flow.sdc flow/ceq_part/constraints.sdc
 
 $(PART)/floorplan.stamp: FORCE | $(PART)/synth.stamp
 	@echo | flow/stamp.sh $@ $(PART)/synth.stamp flow/scan_swap.tcl flow/ceq_part/pins.tcl \

@@ -10,6 +10,7 @@ MACRO_SET ?= $(PROJECT_DIR)/build/macros
 DESIGN_JSON = $(PROJECT_DIR)/designs/ceq_part.json
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/ceq_part/synth_prepare.tcl
 export SDC_FILE = $(FLOW_DIR)/ceq_part/flow.sdc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
