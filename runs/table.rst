@@ -186,6 +186,16 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - 0 router violations (1 h 14 min, 8 threads); 15,032 after the first iteration
      - 36,439 after routing, partitions aside
      - not recorded
+   * - part-rtl-1
+     - ceq_part
+     - synthesis with the register arrays mapped before it, and sign-off's rtl check on its netlist
+     - not placed
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - 142,523 at synthesis
+     - 18,871 at synthesis
 
 The picture runs/images/ceq_part_place.png is written by flow/save_image.tcl from the detailed placement of trial-3, each unit in its own highlight colour: the weight engine fills the north and middle of the partition around the five RAMs, and the input buffer, front end, accumulator, lanes and return lie along the south edge next to their pins.
 
