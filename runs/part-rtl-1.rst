@@ -69,7 +69,7 @@ These registers have no reset, and with one lane they only ever load 1, because 
 
 In the RTL they can still hold 0 until the first job starts, so the proof can neither pair them nor take them as constants. A ``keep`` attribute does not help, on the variable or on the flip-flop cells, because ``opt_dff`` removes a flip-flop with a constant input whatever its attributes. With both registers listed under ``[[retimed]]`` in a trial copy of the configuration, the check passed on part-rtl-1 in 1,205 s, with 218 of 64,388 compare points resting on the random runs (``u_engine.complete``, ``u_engine.g_unit[0].u_issue.cursor[20]`` and others). The choice between such an entry and an RTL change that drops the two registers where they can only hold 1 is still open.
 
-Not run
--------
+Other checks
+------------
 
-No floorplan, placement or routing was run from part-rtl-1, so the check has not seen a final netlist with the fix, and ``equiv`` has nothing new to compare.
+The bench passed on part-rtl-1's synthesized netlist in every run and from every start (``gatesim``, 24 of 24 items, 1,748 s), with the same workload figures as before (8.21 cycles per subcarrier, weight latency 26,574 cycles). No floorplan, placement or routing was run from part-rtl-1, so the check has not seen a final netlist with the fix, and ``equiv`` has nothing new to compare.
