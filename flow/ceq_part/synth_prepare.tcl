@@ -1,6 +1,5 @@
-# Register arrays are mapped to flops here, one word per element, as the RTL declares them. Left as memories,
-# synthesis joins the words that are written together into one wide word and drops constant bit lanes, so the
-# flops of one element are named after another element or another bit.
+# register arrays are mapped to flops here, one word per element. Left as memories, they are widened and
+# trimmed by synthesis, and their flops then carry the names of other elements and bits.
 yosys proc
 memory_collect
 memory_map
