@@ -143,11 +143,20 @@ module ceq_lanes #(
     end
   end
 
+  // Reset, because with one lane the register only ever loads 1, and synthesis would take its unknown start as 1
+  // and leave no flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_lanes <= '0;
+    end else if (start) begin
+      job_lanes <= next_lanes;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       layer <= 2'd0;
       port <= 3'd0;
-      job_lanes <= next_lanes;
     end else if (active) begin
       port <= port + 3'd1;
       if (port == 3'd7) begin
