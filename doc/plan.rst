@@ -359,3 +359,6 @@ The RTL was frozen at commit e5ef009, and the outlines above are derived from it
    * - 408ceba
      - the partition's assertions are checked from the first reset on
      - every gate-level run of the top failed on top route-5, since the partition's reset input comes from a port register without a reset and can be high on the first clock edge of a random start; the change is to assertions, which synthesis ignores, so the partition's function is unchanged and part-route-5 was not rebuilt for it; its next synthesis maps differently all the same (144,523 cells against 142,798 for part-route-5's RTL, same settings on 2 threads)
+   * - 1d64e2d
+     - the lanes' job register clears on reset
+     - with one lane it only ever loaded 1, so synthesis tied it to 1 and sign-off's rtl check could not pair it or the 161 registers behind it (run record part-rtl-1)
