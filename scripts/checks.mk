@@ -102,6 +102,10 @@ check-bad-inputs:
 		FLAT_NETLISTS="$(BAD)/flat_timing/mini_part.v $(BAD)/flat_timing/mini_top.v" \
 		FLAT_PART_SPEF=$(BAD)/flat_timing/no_such.spef FLAT_SDC=$(BAD)/flat_timing/constrained.sdc \
 		sta -no_init -exit scripts/flat_timing.tcl
+	scripts/expect_fail.sh $(BAD_OUT)/flat_unannotated.log flat_unannotated_nets_func_slow -- env $(FLAT_BAD) \
+		FLAT_NETLISTS="$(BAD)/flat_timing/mini_part.v $(BAD)/flat_timing/mini_top.v" \
+		FLAT_PART_SPEF=$(BAD)/flat_timing/mini_part_unannotated.spef FLAT_SDC=$(BAD)/flat_timing/constrained.sdc \
+		sta -no_init -exit scripts/flat_timing.tcl
 	scripts/expect_fail.sh $(BAD_OUT)/flat_unconstrained.log flat_unconstrained_func_slow -- env $(FLAT_BAD) \
 		FLAT_NETLISTS="$(BAD)/flat_timing/mini_part.v $(BAD)/flat_timing/mini_top.v" \
 		FLAT_PART_SPEF=$(BAD)/flat_timing/mini_part.spef FLAT_SDC=$(BAD)/flat_timing/unconstrained.sdc \

@@ -63,17 +63,48 @@ set_propagated_clock [all_clocks]
 
 puts "flat timing of $::env(FLAT_TOP) with [llength $partitions] partitions, mode $mode, corner $corner"
 
-# parasitics on every net that has a load
+# parasitics on every driver that has a load
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> count listed partial]} {
   give_up spef "unparsed annotation report: [string range $annotation 0 200]"
+}
+set drivers [lmap line [split [string trimright $listed \n] \n] { string trim $line }]
+if {[llength $drivers] != $count} {
+  give_up spef "the annotation report lists [llength $drivers] of its $count unannotated drivers"
+}
+
+# A clock tree's dummy loads and unread input ports drive nothing, so no SPEF has a net for them and no delay
+# needs one. Only the drivers that reach a load count.
+set unloaded 0
+set unannotated {}
+foreach name $drivers {
+  set pin [sta::find_pin $name]
+  if {$pin in {"" NULL}} {
+    give_up spef "no pin $name, which the annotation report names"
+  }
+  set loaded 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    if {[[$connected next] is_load]} {
+      set loaded 1
+    }
+  }
+  $connected finish
+  if {$loaded} {
+    lappend unannotated $name
+  } else {
+    incr unloaded
+  }
+}
+puts "$unloaded drivers without parasitics drive no load"
+if {[llength $unannotated]} {
+  puts "loaded drivers without parasitics: [lrange $unannotated 0 19]"
 }
 # a net that crosses a partition's edge is split between two SPEF files, so partial annotation is only reported
 puts "$partial drivers partially annotated"
-set result [check flat_unannotated_nets_$suffix $unannotated max 0]
+set result [check flat_unannotated_nets_$suffix [llength $unannotated] max 0]
 
 # unconstrained endpoints, unclocked registers, loops
 sta::redirect_string_begin

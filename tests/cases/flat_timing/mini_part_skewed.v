@@ -16,5 +16,6 @@ module mini_part (core_clk, din, dout);
   BUFx2_ASAP7_75t_R b_clock_4 (.A(clock_3), .Y(clock_4));
   DFFHQNx1_ASAP7_75t_R r_in (.CLK(clock_4), .D(din), .QN(q_in));
   DFFHQNx1_ASAP7_75t_R r_out (.CLK(clock_4), .D(q_in), .QN(q_out));
+  BUFx2_ASAP7_75t_R clkload0 (.A(clock_4));
   BUFx2_ASAP7_75t_R b_out (.A(q_out), .Y(dout));
 endmodule
