@@ -144,6 +144,51 @@ foreach partition $partitions {
     lappend boundary $pin
   }
 }
+
+# A register's clock latency is taken midway between its early and late arrival, as the port budgets take it.
+# OpenSTA's skew of a path end is not used: it counts the clock uncertainty in, and on a hold check it subtracts
+# the reconvergence credit where it should add it.
+proc latency {pin transition clock} {
+  set key [list [get_full_name $pin] $transition $clock]
+  if {[info exists ::latencies($key)]} {
+    return $::latencies($key)
+  }
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> name mark] && $name eq $clock} {
+        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        lappend times [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    give_up boundary "no propagated $clock at [get_full_name $pin]"
+  }
+  set ::latencies($key) [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  return $::latencies($key)
+}
+
+# the clock pin and active edge that launch a path from a register's output
+proc launch_clock {start} {
+  set edges [[lindex [$start vertices] 0] in_edge_iterator]
+  set found {}
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      set found [list [$edge from_pin] [[lindex [$edge timing_arcs] 0] from_edge_name]]
+    }
+  }
+  $edges finish
+  if {$found eq ""} {
+    give_up boundary "no clock launches [get_full_name $start]"
+  }
+  return $found
+}
+
 set skew -1.0
 set worst_path ""
 set paths 0
@@ -152,21 +197,28 @@ foreach side {max min} {
     if {[$path_end is_unconstrained] || ![$path_end is_check]} {
       continue
     }
-    set start [get_full_name [get_property $path_end startpoint]]
+    set start [get_property $path_end startpoint]
     set end [get_full_name [get_property $path_end endpoint]]
-    if {[get_ports -quiet $start] ne "" || [get_ports -quiet $end] ne ""} {
+    if {[$start is_top_level_port] || [get_ports -quiet $end] ne ""} {
       continue
     }
-    set launch_side [lsearch -inline -glob $partitions [lindex [split $start /] 0]]
+    set launch_side [lsearch -inline -glob $partitions [lindex [split [get_full_name $start] /] 0]]
     set capture_side [lsearch -inline -glob $partitions [lindex [split $end /] 0]]
     if {$launch_side eq $capture_side} {
       continue
     }
     incr paths
-    set path_skew [expr {abs([$path_end clk_skew]) * 1e9}]
+    set capture_path [$path_end target_clk_path]
+    if {![regexp {^\S+ \S+ ([v^])} [$capture_path tag] -> mark]} {
+      give_up boundary "unparsed clock tag [$capture_path tag] at $end"
+    }
+    set capture [latency [$capture_path pin] [expr {$mark eq "^" ? "rise" : "fall"}] [get_full_name [$path_end target_clk]]]
+    set launch [latency {*}[launch_clock $start] [get_full_name [get_property $path_end startpoint_clock]]]
+    set path_skew [expr {abs($capture - $launch) * 1e9}]
     if {$path_skew > $skew} {
       set skew $path_skew
-      set worst_path "$start to $end ($side)"
+      set worst_path [format "%s to %s (%s), clocked at %.3f and %.3f ns" [get_full_name $start] $end $side \
+        [expr {$launch * 1e9}] [expr {$capture * 1e9}]]
     }
   }
 }
