@@ -55,7 +55,9 @@ check-scan-top: check-scan-part
 
 # Flat timing across the hierarchy from the final netlists and parasitics that signoff writes for each level, one
 # corner and mode a session. Sign-off names its ASAP7 corners SS and FF. The RAM views are typical only, so these
-# figures are estimates.
+# figures are estimates. Signoff reads its own copy of the cell libraries, in which a clock gate whose enable is
+# held at 1 still passes the clock, and so does this check: with the kit's copy, scan shift leaves every gated
+# register unclocked.
 FLAT_OUT ?= build/signoff
 FLAT_MACRO_LIBS = build/macros/lib/fakeram_256x128.lib build/macros/lib/fakeram_256x64.lib \
 	build/macros/lib/fakeregfile_128x64.lib
@@ -66,6 +68,9 @@ check-flat-timing:
 	for corner in slow fast; do \
 	  case $$corner in slow) kit=WC_NLDM_LIB_FILES spef=SS ;; fast) kit=BC_NLDM_LIB_FILES spef=FF ;; esac; \
 	  libs="$$($(ORFS_TOP) print-$$kit | sed "s/^$$kit: *//") $(FLAT_MACRO_LIBS)"; \
+	  libs=$$(for lib in $$libs; do \
+	    if [ -f $(FLAT_OUT)/ceq_top/liberty$$lib ]; then echo $(FLAT_OUT)/ceq_top/liberty$$lib; else echo $$lib; fi; \
+	  done); \
 	  for mode in func shift; do \
 	    mkdir -p $(CHECKS_DIR)/flat; \
 	    log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
