@@ -67,7 +67,13 @@ These registers have no reset, and with one lane they only ever load 1, because 
    Adding EN signal on $driver$job_lanes ($dff) from module ceq_lanes (D = 1'1, Q = \job_lanes).
    Setting constant 1-bit at position 0 on $auto$ff.cc:337:slice$290 ($dffe) from module ceq_lanes.
 
-In the RTL they can still hold 0 until the first job starts, so the proof can neither pair them nor take them as constants. A ``keep`` attribute does not help, on the variable or on the flip-flop cells, because ``opt_dff`` removes a flip-flop with a constant input whatever its attributes. With both registers listed under ``[[retimed]]`` in a trial copy of the configuration, the check passed on part-rtl-1 in 1,205 s, with 218 of 64,388 compare points resting on the random runs (``u_engine.complete``, ``u_engine.g_unit[0].u_issue.cursor[20]`` and others). The choice between such an entry and an RTL change that drops the two registers where they can only hold 1 is still open.
+In the RTL they can still hold 0 until the first job starts, so the proof can neither pair them nor take them as constants. A ``keep`` attribute does not help, on the variable or on the flip-flop cells, because ``opt_dff`` removes a flip-flop with a constant input whatever its attributes. With both registers listed under ``[[retimed]]`` in a trial copy of the configuration, the check passed on part-rtl-1 in 1,205 s, with 218 of 64,388 compare points resting on the random runs (``u_engine.complete``, ``u_engine.g_unit[0].u_issue.cursor[20]`` and others). Such an entry would misname what synthesis did, since nothing was moved, so the RTL was changed instead: ``job_lanes`` now clears on reset (commit 1d64e2d), and ``result_lanes``, which loads it, then keeps a flop too. The partition was synthesized again from that RTL with the same hook (142,770 cells) and the check passed on the synthesized netlist:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 646 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: not a full proof: 9 of 64391 compare points rest on 20000 random cycles (u_engine.gain[0], u_engine.gain[1], u_engine.gain[2] and 6 more)
 
 Other checks
 ------------
