@@ -181,8 +181,12 @@ proc check_layers {signal_top supply_layers} {
       continue
     }
     incr routed
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
+
+    # dbWire has no list of shapes in Tcl, so the wire is decoded
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $highest} {
         set highest [$layer getRoutingLevel]
         set highest_net "net [$net getName]"
