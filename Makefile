@@ -9,7 +9,9 @@ PART = build/ceq_part
 PART_RESULTS = $(PART)/results/asap7/ceq_part/base
 PART_REPORTS = $(PART)/reports/asap7/ceq_part/base
 PART_RTL = $(if $(wildcard designs/ceq_part.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ceq_part.json"))["files"]))'))
-ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ceq_part/config.mk \
+# The flow's stage targets do not depend on each other, so each call of the flow runs its stages one at a time
+# (-j1), also when make signoff builds the two levels side by side.
+ORFS_PART = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ceq_part/config.mk \
 	WORK_HOME=$(abspath $(PART)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: all ci quality cases synth-part place-part ci-flow check-floorplan check-withdrawn-shape signoff FORCE

@@ -4,7 +4,7 @@ TOP_HOME = $(abspath $(TOP))
 TOP_RESULTS = $(TOP_HOME)/results/asap7/ceq_top/base
 TOP_REPORTS = $(TOP_HOME)/reports/asap7/ceq_top/base
 TOP_RTL = $(if $(wildcard designs/ceq_top.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ceq_top.json"))["files"]))'))
-ORFS_TOP_WITH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ceq_top/config.mk \
+ORFS_TOP_WITH = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ceq_top/config.mk \
 	WORK_HOME=$(TOP_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" PART_VIEWS=$(2) TOP_VIEWS=$(1) \
 	PART_INSERTION="$(PART_INSERTION)"
 ORFS_TOP = $(call ORFS_TOP_WITH,$(TOP_VIEWS),$(PART_VIEWS))
