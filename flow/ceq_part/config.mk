@@ -43,6 +43,11 @@ export PDN_TCL = $(FLOW_DIR)/ceq_part/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+
+# Timing-driven placement keeps the resizer's buffering only once overflow is under 0.1, so both of its rounds are
+# virtual. On the netlist of this RTL with the array mapping, the second round's rebuffering (overflow 0.19) stopped
+# the placer with a segmentation fault in rsz::Rebuffer::insertAssuredOption, twice in the same place.
+export GPL_KEEP_OVERFLOW = 0.1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ceq_part/global_place.tcl
 export SCAN_CHAINS = 8
 
