@@ -17,16 +17,16 @@ ceq_part,wire_length_um,975686
 ceq_top,bench_cycles_per_subcarrier,8.21
 ceq_top,bench_weight_cycles_per_prb,430
 ceq_top,bench_weight_latency_cycles,26574
-ceq_top,cell_area_um2,6160.68
+ceq_top,cell_area_um2,6194.49
 ceq_top,core_area_um2,239625
 ceq_top,die_area_um2,241874
 ceq_top,excepted_endpoints,558
 ceq_top,exceptions,14
-ceq_top,hold_slack_ns,-0.01517
+ceq_top,hold_slack_ns,-0.009803
 ceq_top,max_delays_ns,11.25
 ceq_top,period_ns,1.25
-ceq_top,power_mw,38.4968
-ceq_top,setup_slack_ns,0.043271
-ceq_top,synth_cells,27074
-ceq_top,timed_endpoints,39380
-ceq_top,wire_length_um,465256
+ceq_top,power_mw,244.766
+ceq_top,setup_slack_ns,0.028776
+ceq_top,synth_cells,27110
+ceq_top,timed_endpoints,39500
+ceq_top,wire_length_um,468192

@@ -186,6 +186,16 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - 0 router violations (1 h 14 min, 8 threads); 15,032 after the first iteration
      - 36,439 after routing, partitions aside
      - not recorded
+   * - top route-6
+     - ceq_top
+     - synthesis to GDS against part-route-5's views, with the routed abstract from the floorplan on, and a whole sign-off run
+     - +119.3 after placement; +11.9 at global route; +13.9 in the final report
+     - 0.0
+     - +10.0 at global route; -10.4 in the final report at the fast corner, in the reorder buffer
+     - 0 at global route
+     - 0 router violations (1 h 22 min, 8 threads); 13,642 after the first iteration
+     - 27,118 at synthesis, 36,737 after routing, partitions aside
+     - not recorded
    * - part-rtl-1
      - ceq_part
      - synthesis with the register arrays mapped before it, and sign-off's rtl check on its netlist
@@ -208,7 +218,7 @@ the north corners and the covariance RAM between them, and the ports along the s
 The picture runs/images/ceq_part_route5.png is written by flow/save_image.tcl (500 pixels wide) from part-route-5's
 routed database: the same units as in trial-3's placement, with each weight RAM stack now split by its 2.16 um gap.
 
-The picture runs/images/ceq_top_route5.png is the routing picture that the flow's final report writes for top
-route-5 (reports/asap7/ceq_top/base/final_routing.webp.png in the top's build folder): the four partitions along
+The picture runs/images/ceq_top_route6.png is the routing picture that the flow's final report writes for top
+route-6 (reports/asap7/ceq_top/base/final_routing.webp.png in the top's build folder): the four partitions along
 the north edge, the distributor and return buses along the strip below them, and the reorder RAM column at the
 east end.

@@ -49,7 +49,5 @@ its routed database as it is.
 The first GDS merge stopped on the partition's fakeregfile, which has no layout; the merge now lets every ``fake*``
 cell stay empty (flow/ceq_top/config.mk).
 
-The picture runs/images/ceq_top_route5.png is the routing picture that the flow's final report writes
-(reports/asap7/ceq_top/base/final_routing.webp.png in the top's build folder), taken before the swap, which changes
-no wire: the four partitions along the north edge, the distributor and return buses along the strip below them,
-and the reorder RAM column at the east end.
+This run's routing picture, which the flow's final report wrote, was taken out of the repository when top route-6's
+(runs/images/ceq_top_route6.png) took its place.

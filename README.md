@@ -5,7 +5,7 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 ![placed top level](runs/images/ceq_top_place.png)
 
-The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-5.rst): the partition as routed in part-route-5 (detailed route 3 h 51 min, no violation) ends SIGNOFF OPEN with 22 checks passed, and the top, built against its views in top route-5 (detailed route 1 h 14 min, no violation), ends SIGNOFF FAIL with 22 passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing and power pass at both levels, as do the partition's gate-level runs and mutation score and the top's clock checks. What fails is listed in signoff/pending with its figure: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check's proof; at the top, hold by 15.2 ps at three ingress registers, slew on the test-mode net, the placement abstract of the partition that its layout holds, the gate-level runs (stopped by an RTL assertion that random starts reach), the RTL check (per-partition registers that synthesis merged), the levels check and the mutation score. Flat timing across the levels reads 261 ps of skew on one boundary path, which the project's own clock check at the partition pins does not see, and is not yet traced. Two ways of mending a routed database were tried and stand outside the build: an engineering change with new cells (flow/eco.tcl), which costs a whole detailed route because this OpenROAD's router routes every net again, and a threshold-voltage swap (flow/vt_swap.tcl), which met the partition's timing but whose GDS left nets open. The partition is more than five times its planned size, which is why one detailed route fills the build machine.
+The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-6.rst). The partition as routed in part-route-5 (detailed route 3 h 51 min, no violation), judged with this landing's RTL, ends SIGNOFF OPEN with 23 checks passed. The top, built again against part-route-5's views in top route-6 (detailed route 1 h 22 min, no violation), now passes its gate-level runs, RTL check, macros check, slew limits and mutation score, and ends SIGNOFF OPEN with 26 checks passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing, power, coverage and the bench pass at both levels. What fails is listed in signoff/pending with its figure: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check, whose cause is traced and whose fix passes on a new synthesis but has no layout yet (runs/part-rtl-1.rst); at the top, hold by 9.8 ps between registers of the reorder buffer and 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels reads 70 ps of clock skew on its worst boundary path, against 50 ps. Hold lost up to 20 ps between global and detailed routing in both top runs, so the next partition and top runs need more hold margin at global route where the clock is gated, or one full-reroute engineering change (flow/eco.tcl), which costs a whole detailed route because this OpenROAD's router routes every net again. The partition is more than five times its planned size, which is why one detailed route fills the build machine.
 
 Targets
 -------
@@ -19,28 +19,30 @@ Targets
 | receiver quality | SINR within 2.5 dB of the ideal MMSE-IRC, unit gain within 0.5 dB, noise variance within 2 dB | met at 1 and 4 layers, with and without an interferer | `make quality` |
 | residual covariance | stored diagonal equal to 3/64 of the injected noise variance | within 4 standard errors at 1 and 4 layers, band edges included | `make quality` |
 | control outputs after reset | never unknown | none unknown | `make check-xprop` (Icarus, four-state) |
-| partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis; 130,790 in sign-off's count, buffers and ties aside | trial-3, `signoff run` on part-route-5 |
-| top cells | about 14,000 (sign-off bar 28,050) | 27,082 at synthesis, partitions aside | `make synth-top` on the frozen RTL |
+| partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis; 130,790 in sign-off's count, buffers and ties aside; 142,770 at synthesis of this landing's RTL and flow, not yet placed | trial-3, `signoff run` on part-route-5, part-rtl-1 |
+| top cells | about 14,000 (sign-off bar 28,050) | 27,118 at synthesis, partitions aside; 25,248 in sign-off's count | top route-6 |
 | core_clk at SS, partition | placed WNS no worse than -62 ps; no negative slack after routing | +82.8 ps after detailed placement (trial-3); after routing, -2.6 ps setup (5 endpoints) and -10.5 ps hold at FF (18 endpoints), in the flow's extraction and in sign-off's slack check alike | trial-3, part-route-5 |
-| core_clk at SS, top | placed WNS no worse than -62 ps | +102.7 ps after placement on the frozen RTL; after routing no setup miss (+51.9 ps in the final report) and -15.2 ps hold at FF on 3 ingress endpoints in sign-off's slack check | `make place-top`, top route-5 |
-| SLVT share | at most 25% of cells | 13.5% (partition), 9.9% (top) after routing | `make check-floorplan-part`, `make check-floorplan-top` with CHECK_STAGE=6_final on part-route-5 and top route-5 |
+| core_clk at SS, top | placed WNS no worse than -62 ps | +119.3 ps after placement; after routing no setup miss (+13.9 ps in the final report) and hold -9.8 ps at FF on 134 endpoints of the reorder buffer in sign-off's slack check | top route-6 |
+| SLVT share | at most 25% of cells | 13.5% (partition), 8.7% (top) after routing | `make check-floorplan-part`, `make check-floorplan-top` with CHECK_STAGE=6_final on part-route-5 and top route-6 |
 | partition utilization | 52% within 2 points | 51.4% after detailed placement, 55.2% after routing (a miss) | trial-3, `make check-floorplan-part CHECK_STAGE=6_final` on part-route-5 |
-| outline | 2:1, long edge south | 695.5 x 347.8 um, channels 10.9 um | `make check-floorplan-top CHECK_STAGE=6_final` on top route-5 |
-| scan chains | every chain flushes | the 8 partition chains flush on part-route-5's final netlist; the top's 8 chains hold 93,858 flops through the top's segment and u_part0 to u_part3, and their flush on top route-5's final netlist had not ended at this landing | `make check-scan-top CHECK_STAGE=6_final` on part-route-5 and top route-5 |
-| coverage | 90% of lines and of branches | 99.5% of lines, 99.0% of branches | `signoff run --only coverage` at the top, on the frozen RTL with its later change |
-| skew at the partition pins | at most 50 ps against the top's boundary registers | partition pins within 15 ps of each other, each within 13 ps of the top registers' mean less the partition's insertion delay, at SS and FF | `make check-clock-pins` on top route-5 |
-| static IR drop | at most 1.0% in the partition, 2.0% at the top | 0.55% (partition), 0.67% on VDD and 0.78% on VSS (top) | `signoff run` (ir) on part-route-5 and top route-5 |
-| boundary skew in flat timing | at most 50 ps between top and partition registers on boundary paths | 261 ps at SS and 171 ps at FF on one path into u_part0's input buffer, with 2,772 drivers left without parasitics; not yet traced (signoff/pending) | `make check-flat-timing` on part-route-5 and top route-5 |
-| mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 19 of 20; top 25 of 30 and 18 of 20, whose five survivors are unreachable from the ports (signoff/pending) | `signoff run` on part-route-5 and top route-5 |
+| outline | 2:1, long edge south | 695.5 x 347.8 um, channels 10.9 um | `make check-floorplan-top CHECK_STAGE=6_final` on top route-6 |
+| scan chains | every chain flushes | every chain flushes on the final netlists: the partition's 8 chains of 21,265 flops, and the top's 8 chains of 93,889 flops through the top's segment and u_part0 to u_part3 (12 minutes, the partition verilated once for its four instances) | `make check-scan-top CHECK_STAGE=6_final` on part-route-5 and top route-6 |
+| coverage | 90% of lines and of branches | 99.5% of lines, 99.0% of branches | `signoff run` (coverage) at the top, on this landing's RTL |
+| skew at the partition pins | at most 50 ps against the top's boundary registers | partition pins within 21 ps (SS) and 18 ps (FF) of each other, each within 12 ps of the top registers' mean less the partition's insertion delay; this check times the top with estimated parasitics | `make check-clock-pins` on top route-6 |
+| static IR drop | at most 1.0% in the partition, 2.0% at the top | 0.55% (partition), 0.78% (top) | `signoff run` (ir) on part-route-5 and top route-6 |
+| boundary skew in flat timing | at most 50 ps between top and partition registers on boundary paths | 70 ps at SS and 54 ps at FF (a miss, signoff/pending); every loaded driver annotated, no endpoint unconstrained | `make check-flat-timing` on part-route-5 and top route-6 |
+| mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | `signoff run` on part-route-5 and top route-6, this landing's RTL |
 
 Known weaknesses of the bench: `test=short_slots` accepts the performance figures of any later slot once the next slot's DMRS has arrived, so the order of the reports is checked only through the latency bounds; its three-slot case rests on a tuned 900-cycle ingress hold, which nothing at the pins confirms; no run starts a slot while three slots still wait for weights (the outcome that doc/interface.rst gives for it, the oldest slot's figures dropped, is not exercised); and one-layer PRBs reach partitions 1 to 3 only in that run's fifth slot. No run makes the weight engine wait on the lanes before it writes a new slot's weights (doc/plan.rst), since a new slot's DMRS always queues behind the old slot's data, so that interlock is never exercised.
+
+Known weaknesses of the own checks: the top's scan flush cannot see a fault that inverts the data inside every copy of the partition, since its four copies cancel it in each chain (`make check-scan-part` and the chain trace of the floorplan check do see it), and `make check-clock-pins` times the top with estimated parasitics, so it read 12 ps of imbalance on top route-6 where flat timing, on extracted parasitics, reads up to 70 ps of boundary skew.
 
 The runs are listed in runs/table.rst. Figures that rest on the fakeram views (typical timing only) are estimates.
 
 Use
 ---
 
-The test command is `make ci`. It runs the model's quality test, the project's own checks on their bad inputs, the four-state RTL run, the partition's flow through placement with its checks, the floorplan check, the top's synthesis with the withdrawn-shape check and its early sign-off, the sign-off command's lock, design and bench checks at both levels, coverage and the mutation check at the top (whose draw covers the partitions' RTL too), and the partition's early sign-off, and ends with a line of passed and failed steps. `bash .ci/run` installs what it needs and runs it. It took 60 minutes at the previous landing, against the 20 aimed at, because synthesis and placement of the 142,000-cell partition take 30 to 80 minutes; the partition's flow steps now run beside the others.
+The test command is `make ci`. It runs the model's quality test, the project's own checks on their bad inputs, the four-state RTL run, the partition's flow through placement with its checks, the floorplan check, the top's synthesis with the withdrawn-shape check and its early sign-off, the sign-off command's lock, design and bench checks at both levels, coverage and the mutation check at the top (whose draw covers the partitions' RTL too), and the partition's early sign-off, and ends with a line of passed and failed steps. `bash .ci/run` installs what it needs and runs it. It took 37 minutes at the previous landing, against the 20 aimed at, because synthesis and placement of the 142,000-cell partition take 30 to 40 minutes even beside the other steps.
 
 | target | what it does |
 | --- | --- |
@@ -53,7 +55,7 @@ The test command is `make ci`. It runs the model's quality test, the project's o
 | `make own-checks` | the project's own checks: scan flush, four-state run, full slot, flat timing, floorplan targets |
 | `make check-bad-inputs` | each own check on its bad input from tests/cases, passing only when the expected figures fail |
 | `make ci` | the checks that run at every landing |
-| `make signoff` | every level from a clean checkout, then `signoff run` on each level and the own checks; the top is placed while the partition routes, and the partition's detailed route needs all of a 48 GB machine and some swap |
+| `make signoff` | every level from a clean checkout, then `signoff run` on each level and the own checks; the top is synthesized while the partition is built, and floorplanned once the partition's routed abstract exists, and the partition's detailed route needs all of a 48 GB machine and some swap |
 
 Required tools: the `signoff` command (version 1.6), OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME, $PDK_ROOT), Yosys with read_slang, Verilator 5, Icarus Verilog, Python 3 with NumPy. `signoff` is the project's sign-off: nothing else signs the design off.
 
