@@ -196,6 +196,16 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - 0 router violations (1 h 22 min, 8 threads); 13,642 after the first iteration
      - 27,118 at synthesis, 36,737 after routing, partitions aside
      - not recorded
+   * - part-route-6
+     - ceq_part
+     - clock tree at this landing, from a clean checkout (make signoff), with the array mapping and virtual timing-driven placement
+     - -419.8 after detailed placement; -0.8 after the clock tree's repair
+     - -0.0018 after the clock tree's repair
+     - +9.7 after the clock tree's repair
+     - not routed yet
+     - not routed yet
+     - 142,770 at synthesis, 143,860 placed
+     - not recorded
    * - part-rtl-1
      - ceq_part
      - synthesis with the register arrays mapped before it, and sign-off's rtl check on its netlist

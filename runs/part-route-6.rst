@@ -1,0 +1,43 @@
+Partition from a clean checkout (part-route-6)
+==============================================
+
+``make signoff`` was started in a fresh clone of this landing's commits, with an empty build folder, to build both
+levels from the committed files. It is the first partition built from the RTL with the assertion change and the
+lanes' reset, and from the synthesis hook that maps register arrays to flops (run record part-rtl-1). At this
+landing it had passed the clock tree; detailed routing needs the whole machine for about four hours, so the run was
+left to finish later from its build folder.
+
+Two faults of ``make signoff`` itself showed on the way and were fixed before the run went on:
+
+- The flow's sub-make inherited the job slots of ``make -j2`` and ran two placement stages side by side, the second
+  reading the first's database before it existed (ORD-0007). Each call of the flow now runs with -j1.
+- Global placement stopped with signal 11 in ``rsz::Rebuffer::insertAssuredOption`` during its second
+  timing-driven round (overflow 0.19), twice at the same point. With ``GPL_KEEP_OVERFLOW = 0.1`` both rounds are
+  virtual and placement finishes.
+
+Synthesis gave 142,770 cells (142,798 for part-route-5's RTL without the hook). With the timing-driven rounds
+virtual, the placer keeps none of the resizer's rebuffering, and the repair of the clock tree stage does that work
+instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - part-route-5 (setup / hold, ps)
+     - part-route-6 (setup / hold, ps)
+   * - global placement
+     - +73.3 / -7.3
+     - -99,285 / -7.6 (high-fanout nets not yet buffered)
+   * - detailed placement
+     - +74.3 / -7.4
+     - -419.8 / -7.9
+   * - clock tree, before repair
+     - not recorded
+     - -442.3 / -67.3
+   * - clock tree, after repair
+     - +0.4 / +10.0
+     - -0.8 / +9.7
+
+Utilization after detailed placement is 53.7% (the floorplan check's count, against 52% within 2 points), with
+15.8% SLVT cells, and 57.2% after the clock tree in the stage's own count. The CI steps of the partition (``make
+ci-flow``, ``make check-floorplan``, and the early sign-off of the global placement) pass on this build.
