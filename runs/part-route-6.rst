@@ -3,9 +3,9 @@ Partition from a clean checkout (part-route-6)
 
 ``make signoff`` was started in a fresh clone of this landing's commits, with an empty build folder, to build both
 levels from the committed files. It is the first partition built from the RTL with the assertion change and the
-lanes' reset, and from the synthesis hook that maps register arrays to flops (run record part-rtl-1). At this
-landing it had passed the clock tree; detailed routing needs the whole machine for about four hours, so the run was
-left to finish later from its build folder.
+lanes' reset, and from the synthesis hook that maps register arrays to flops (run record part-rtl-1). It was
+stopped at the start of detailed routing, which needs the whole machine for about four hours and could not have
+ended in this session; a later ``make signoff`` in the same build folder goes on from global route.
 
 Two faults of ``make signoff`` itself showed on the way and were fixed before the run went on:
 
@@ -37,6 +37,9 @@ instead:
    * - clock tree, after repair
      - +0.4 / +10.0
      - -0.8 / +9.7
+   * - global route, after repair
+     - not recorded here
+     - -9.7 / +9.9 (9 endpoints under 0 setup, no overflow)
 
 Utilization after detailed placement is 53.7% (the floorplan check's count, against 52% within 2 points), with
 15.8% SLVT cells, and 57.2% after the clock tree in the stage's own count. The CI steps of the partition (``make

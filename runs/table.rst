@@ -198,11 +198,11 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not recorded
    * - part-route-6
      - ceq_part
-     - clock tree at this landing, from a clean checkout (make signoff), with the array mapping and virtual timing-driven placement
-     - -419.8 after detailed placement; -0.8 after the clock tree's repair
-     - -0.0018 after the clock tree's repair
-     - +9.7 after the clock tree's repair
-     - not routed yet
+     - global route, from a clean checkout (make signoff), with the array mapping and virtual timing-driven placement
+     - -419.8 after detailed placement; -0.8 after the clock tree's repair; -9.7 at global route
+     - -0.044 at global route
+     - +9.9 at global route
+     - 0 at global route
      - not routed yet
      - 142,770 at synthesis, 143,860 placed
      - not recorded

@@ -5,7 +5,7 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 ![placed top level](runs/images/ceq_top_place.png)
 
-The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-6.rst). The partition as routed in part-route-5 (detailed route 3 h 51 min, no violation), judged with this landing's RTL, ends SIGNOFF OPEN with 23 checks passed. The top, built again against part-route-5's views in top route-6 (detailed route 1 h 22 min, no violation), now passes its gate-level runs, RTL check, macros check, slew limits and mutation score, and ends SIGNOFF OPEN with 26 checks passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing, power, coverage and the bench pass at both levels. What fails is listed in signoff/pending with its figure: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check, whose cause is traced and whose fix passes on a new synthesis but has no layout yet (runs/part-rtl-1.rst); at the top, hold by 9.8 ps between registers of the reorder buffer and 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels reads 70 ps of clock skew on its worst boundary path, against 50 ps. Hold lost 20 to 25 ps between global and detailed routing in both top runs, so the next partition and top runs need more hold margin at global route where the clock is gated, or one full-reroute engineering change (flow/eco.tcl), which costs a whole detailed route because this OpenROAD's router routes every net again. A `make signoff` from a clean checkout of this landing was started and had passed the partition's clock tree at landing (runs/part-route-6.rst), after two faults of the build itself were fixed on the way (a parallel call of the flow's stages, and a placer crash that virtual timing-driven rounds avoid); it has not yet finished, since its detailed route takes about four hours. The partition is more than five times its planned size, which is why one detailed route fills the build machine.
+The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-6.rst). The partition as routed in part-route-5 (detailed route 3 h 51 min, no violation), judged with this landing's RTL, ends SIGNOFF OPEN with 23 checks passed. The top, built again against part-route-5's views in top route-6 (detailed route 1 h 22 min, no violation), now passes its gate-level runs, RTL check, macros check, slew limits and mutation score, and ends SIGNOFF OPEN with 26 checks passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing, power, coverage and the bench pass at both levels. What fails is listed in signoff/pending with its figure: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check, whose cause is traced and whose fix passes on a new synthesis but has no layout yet (runs/part-rtl-1.rst); at the top, hold by 9.8 ps between registers of the reorder buffer and 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels reads 70 ps of clock skew on its worst boundary path, against 50 ps. Hold lost 20 to 25 ps between global and detailed routing in both top runs, so the next partition and top runs need more hold margin at global route where the clock is gated, or one full-reroute engineering change (flow/eco.tcl), which costs a whole detailed route because this OpenROAD's router routes every net again. A `make signoff` from a clean checkout of this landing was started and reached the partition's global route (-9.7 ps setup, +9.9 ps hold, no overflow) before it was stopped ahead of detailed routing (runs/part-route-6.rst), after two faults of the build itself were fixed on the way (a parallel call of the flow's stages, and a placer crash that virtual timing-driven rounds avoid); its detailed route takes about four hours of the whole machine. The partition is more than five times its planned size, which is why one detailed route fills the build machine.
 
 Targets
 -------
