@@ -44,3 +44,7 @@ instead:
 Utilization after detailed placement is 53.7% (the floorplan check's count, against 52% within 2 points), with
 15.8% SLVT cells, and 57.2% after the clock tree in the stage's own count. The CI steps of the partition (``make
 ci-flow``, ``make check-floorplan``, and the early sign-off of the global placement) pass on this build.
+
+Global route's summary carries the partition's known faults over from part-route-5: 27 clock pins over 55 ps of
+slew (worst 181.4 ps), 33 pins over their slew limit, and 57.6% utilization, so the clock slew, the constant net
+and the core size need their fixes before this run is routed.
