@@ -3,11 +3,12 @@
 # other pins are near, or a tree buffer that legalization moved away from a partition. The pins of each such net that
 # are over TARGET move to a repeater of MASTER midway between the driver and their centre, up to ROUNDS rounds, with
 # placement parasitics estimated again after each round if ESTIMATE is 1 (at the clock tree stage; an engineering
-# change on extracted parasitics gives 0 and one round). Repeaters are named clkrepeat_N, or clkrepeat_eco_N when
-# ESTIMATE is 0.
+# change on extracted parasitics gives 0 and one round). Repeaters are named PREFIX_N, with the first N whose name is
+# free; PREFIX is clkrepeat by default, or clkrepeat_eco when ESTIMATE is 0.
 source [file join [file dirname [info script]] stage_figures.tcl]
 
-proc repeat_far_clock_pins {target master_name rounds estimate} {
+proc repeat_far_clock_pins {target master_name rounds estimate {prefix ""}} {
+  set index 0
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -53,7 +54,13 @@ proc repeat_far_clock_pins {target master_name rounds estimate} {
       }
       set x [expr {($driver_x + $x / [llength $pins]) / 2}]
       set y [expr {($driver_y + $y / [llength $pins]) / 2}]
-      set name [expr {$estimate ? "clkrepeat_$repeaters" : "clkrepeat_eco_$repeaters"}]
+      if {$prefix eq ""} {
+        set prefix [expr {$estimate ? "clkrepeat" : "clkrepeat_eco"}]
+      }
+      while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_${index}_net] ne "NULL"} {
+        incr index
+      }
+      set name ${prefix}_$index
       set repeater [odb::dbInst_create $block $master $name]
       set repeated [odb::dbNet_create $block ${name}_net]
       $repeated setSigType CLOCK

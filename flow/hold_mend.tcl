@@ -3,9 +3,9 @@
 # to spare, as on a reset pin fed from a port whose other load is the reset tree. Here each endpoint still under the
 # margin (ps) gets buffers of the given cell ahead of its own pin, placed at the pin (to be legalized by the caller) and one at a time, until its
 # hold slack reaches the margin, its setup slack would fall under the margin, or it has the most buffers allowed.
-# Ports are left to repair_timing. Returns the number of buffers placed; the endpoints left under the margin are
-# named in the log.
-proc mend_hold {margin cell most} {
+# Ports are left to repair_timing. With MACROS_ONLY 1, only the data pins of macros are taken. Returns the number of
+# buffers placed; the endpoints left under the margin are named in the log.
+proc mend_hold {margin cell most {macros_only 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
@@ -16,6 +16,9 @@ proc mend_hold {margin cell most} {
       -unique_paths_to_endpoint] {
     set pin [get_property $end endpoint]
     if {[get_property $pin is_port]} {
+      continue
+    }
+    if {$macros_only && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       continue
     }
     lappend pins [get_full_name $pin]

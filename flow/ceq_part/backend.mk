@@ -6,11 +6,12 @@ ORFS_BACKEND = $(ORFS_PART) DESIGN_CONFIG=$(CURDIR)/flow/ceq_part/backend_config
 # content stamps, as for the stages up to placement
 $(PART)/cts.stamp: FORCE | $(PART)/place.stamp
 	@echo | flow/stamp.sh $@ $(PART)/place.stamp flow/ceq_part/backend_config.mk flow/ceq_part/cts_prepare.tcl \
-		flow/ceq_part/cts.tcl flow/scan_reorder.tcl flow/clock_split.tcl
+		flow/ceq_part/cts.tcl flow/scan_reorder.tcl flow/clock_split.tcl flow/tie_fold.tcl \
+		flow/ceq_part/summary.tcl flow/stage_figures.tcl
 
 $(PART)/route.stamp: FORCE | $(PART)/cts.stamp
 	@echo | flow/stamp.sh $@ $(PART)/cts.stamp flow/ceq_part/global_route_prepare.tcl \
-		flow/ceq_part/global_route.tcl
+		flow/ceq_part/global_route.tcl flow/clock_repeat.tcl flow/hold_mend.tcl flow/stage_figures.tcl
 
 # The engineering change's settings. Hold inside the partition reads 4 to 6 ps worse in the flat timing of the top
 # than alone, and a margin of 15 ps asked for 1,319 hold buffers on part-route-4, so the margin is 8 ps.

@@ -27,6 +27,11 @@ export SLEW_MARGIN = 30
 # flat timing of the top than here, so hold is repaired with a margin.
 export HOLD_SLACK_MARGIN = 10
 
+# Setup read -9.7 ps after global route's repair, which ended at +0.1 ps before legalization and the incremental
+# route moved it (clean build, part-route-6), and part-route-5 ended at -2.6 ps at sign-off's slow corner; the
+# repairs keep 10 ps.
+export SETUP_SLACK_MARGIN = 10
+
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ceq_part/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ceq_part/global_route.tcl
