@@ -2,14 +2,14 @@
 # did not carry across a module boundary. The timer takes the tie's output as a constant and the resizer then
 # leaves the net alone, but sign-off times its slew: on part-route-5 one INVx1 (u_engine/_42367_) behind a tie-low
 # cell of u_engine/g_unit[0].u_issue drove 32 loads at 0.42 ns of slew against the 0.32 ns limit. Each such cell is
-# replaced by the tie cell of its output's value (from TIEHI_CELL_AND_PORT and TIELO_CELL_AND_PORT), a tie left
-# without loads is removed, and the ties' fanout is then split as the floorplan stage does, one tie a load. Returns
-# the number of cells replaced.
-proc fold_tied_inverters {} {
+# replaced by the tie cell of its output's value, a tie left without loads is removed, and the ties' fanout is then
+# split as the floorplan stage does, one tie a load, SEPARATION apart. TIES is the platform's tie-high cell and port,
+# then its tie-low cell and port (TIEHI_CELL_AND_PORT and TIELO_CELL_AND_PORT, which the flow erases before the
+# clock tree stage). Returns the number of cells replaced.
+proc fold_tied_inverters {ties separation} {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  lassign $::env(TIEHI_CELL_AND_PORT) high_name high_port
-  lassign $::env(TIELO_CELL_AND_PORT) low_name low_port
+  lassign $ties high_name high_port low_name low_port
   set high [$db findMaster $high_name]
   set low [$db findMaster $low_name]
   if {$high eq "NULL" || $low eq "NULL"} {
@@ -76,7 +76,7 @@ proc fold_tied_inverters {} {
     global_connect
     foreach {name port} [list $low_name $low_port $high_name $high_port] {
       set library [get_name [get_property [lindex [get_lib_cell $name] 0] library]]
-      repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$name/$port
+      repair_tie_fanout -separation $separation $library/$name/$port
     }
   }
   puts "tie fold: $folded inverters and buffers behind tie cells replaced"

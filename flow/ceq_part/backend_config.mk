@@ -17,6 +17,9 @@ export CTS_BUF_DISTANCE = 30
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/ceq_part/cts_prepare.tcl
+# the platform's tie cells, for flow/tie_fold.tcl in the hook: the flow erases its own names before this stage
+export PART_TIE_CELLS = $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT)
+export PART_TIE_SEPARATION = $(or $(TIE_SEPARATION),0)
 export POST_CTS_TCL = $(FLOW_DIR)/ceq_part/cts.tcl
 
 # Repair leaves slew margin, because the extracted slew of the routed partition reached 0.40 ns on 40 pins against

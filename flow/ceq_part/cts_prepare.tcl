@@ -1,6 +1,6 @@
 # constants that synthesis left behind an inverter or buffer across a module boundary become tie cells
 source [file join [file dirname [info script]] .. tie_fold.tcl]
-fold_tied_inverters
+fold_tied_inverters $::env(PART_TIE_CELLS) $::env(PART_TIE_SEPARATION)
 
 # clock wires are estimated on M5, where the tree is routed, rather than at the platform's average of the layers
 set_wire_rc -clock -layer M5
