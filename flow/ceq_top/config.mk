@@ -86,6 +86,7 @@ export MAX_ROUTING_LAYER = M7
 
 # global route: M2 and M3 derated, as in the partition
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
 
 # the platform gives M8 and M9 no resistance, which stops the drop analysis of the final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

@@ -26,6 +26,11 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 unset_path_exceptions -from [get_ports core_rst_n]
 unset_path_exceptions -from [get_ports cfg_rst_n]
+# Removal at the core reset synchronizer read -0.9 ps at the fast corner in shift after routing (top route-6), as
+# the ingress hold had lost up to 25 ps from global route on, so the reset pins too are repaired against inputs
+# 30 ps early.
+set_input_delay {*}$core_outside -min -30 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside -min -30 [get_ports cfg_rst_n]
 
 # The flow rebuilds every flop as a scan flop after reading these constraints, which would empty exceptions that
 # name flops, so the crossings of the handshake and its held data are bounded here between the clocks instead.

@@ -46,7 +46,8 @@ $(TOP_HOME)/cts.stamp: FORCE | $(TOP_HOME)/place.stamp $(PART_VIEWS)/ceq_part.le
 		$(PART_VIEWS)/ceq_part.lef $(PART_VIEWS)/ceq_part_slow.lib $(PART_VIEWS)/ceq_part_fast.lib
 
 $(TOP_HOME)/route.stamp: FORCE | $(TOP_HOME)/cts.stamp
-	@echo | flow/stamp.sh $@ $(TOP_HOME)/cts.stamp flow/ceq_top/global_route_prepare.tcl
+	@echo | flow/stamp.sh $@ $(TOP_HOME)/cts.stamp flow/ceq_top/global_route_prepare.tcl flow/ceq_top/global_route.tcl \
+		flow/ceq_top/summary.tcl flow/stage_figures.tcl
 
 # The engineering change on the routed top, apart from the build as for the partition (flow/eco.tcl)
 TOP_ECO_ARGS = ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUTPUT=5_4_eco ECO_STEM=5_4_eco ECO_HOLD_MARGIN=5 \
