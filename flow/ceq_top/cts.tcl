@@ -3,6 +3,11 @@ set block [ord::get_db_block]
 # the fanout limit that flow/ceq_top/cts_prepare.tcl set for the tree builder is lifted
 set_max_fanout 100000 [current_design]
 
+# leaf buffers that stand far from their registers go to them, ahead of the slew repairs and the balancing
+source [file join [file dirname [info script]] leaf_move.tcl]
+move_far_leaf_buffers 15.0
+detailed_placement -max_displacement $::env(PARTITION_REACH)
+
 # Clock pins still over the specification's clock slew after the tree builder sit on nets that reach far: their
 # pins are split by location behind buffers of their own, ahead of the balancing.
 set_propagated_clock [all_clocks]
