@@ -206,6 +206,26 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not routed yet
      - 142,770 at synthesis, 143,860 placed
      - not recorded
+   * - top trial-7
+     - ceq_top
+     - clock tree and global route again from top route-6's placement, with the leaf move and the entries' hold repair, against part-route-5's views
+     - +4.2 at global route
+     - 0.0 at global route
+     - +9.9 at global route
+     - 0 at global route
+     - not routed
+     - 38,625 after global route, partitions aside
+     - not recorded
+   * - part-route-7
+     - ceq_part
+     - detailed route (running at the time of this record), from part-route-6's placement with the tie fold, the global-route hook and 10 ps of setup margin
+     - +9.8 after the clock tree's repair; +10.1 at global route
+     - 0.0 at global route
+     - +10.0 at global route
+     - 0 at global route
+     - not routed yet
+     - 142,770 at synthesis, 150,609 after global route
+     - 22,882 after global route
    * - part-rtl-1
      - ceq_part
      - synthesis with the register arrays mapped before it, and sign-off's rtl check on its netlist
