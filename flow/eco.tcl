@@ -3,16 +3,18 @@
 # writes ECO_OUTPUT.odb and ECO_OUTPUT.sdc:
 # - the parasitics are extracted and read for each corner, as sign-off reads them;
 # - clock pins over ECO_CLOCK_SLEW (ps) get a repeater midway to their driver (flow/clock_repeat.tcl);
-# - setup and hold misses are repaired, hold with ECO_HOLD_MARGIN (ps), and pins over their slew, capacitance or
+# - setup and hold misses are repaired with ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), and pins over their slew, capacitance or
 #   fanout limit are repaired; hold misses that the repair leaves get buffers of their own (flow/hold_mend.tcl);
 # - every signal net loses its wires and is routed again from a fresh global route: the detailed router of this
 #   OpenROAD routes every net that has a guide, over any wires left in place, so a change that kept the other
 #   nets' wires gave 2.0 million violations at 30% of the first iteration on part-route-5. The stage therefore
-#   costs as much as the detailed route itself, and is not part of the build;
+#   costs as much as the detailed route itself (at the partition it is a stage of the build, flow/ceq_part/backend.mk;
+#   at the top it stands apart);
 # - filler cells go back, and the result is extracted again for the summary, REPORTS_DIR/ECO_STEM_summary.rpt.
 # The summary procedure comes from ECO_SUMMARY_TCL.
 source $::env(SCRIPTS_DIR)/load.tcl
-foreach name {ECO_INPUT ECO_SDC ECO_OUTPUT ECO_STEM ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_SUMMARY_TCL} {
+foreach name {ECO_INPUT ECO_SDC ECO_OUTPUT ECO_STEM ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_MAX_FANOUT
+    ECO_SUMMARY_TCL} {
   if {![info exists ::env($name)]} {
     utl::error FLW 920 "The engineering change needs $name."
   }
@@ -51,8 +53,17 @@ log_cmd remove_fillers
 log_cmd global_route -start_incremental
 source [file join [file dirname [info script]] clock_repeat.tcl]
 repeat_far_clock_pins $::env(ECO_CLOCK_SLEW) BUFx12_ASAP7_75t_L 1 0
+# The resizer judges a net's slew by its own estimate of the wire, and on part-route-7 it found nothing to do on a
+# BUFx24 net of 98 loads whose far pins read 0.372 ns against the 0.32 ns limit once extracted (about 120 um of
+# wire on the lower layers). A fanout limit of ECO_MAX_FANOUT, for this repair only, splits such nets: on that
+# database a limit of 80 buffered 21 nets with 296 buffers, where 40 buffered 552 nets with 5,958.
+set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
 log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
-log_cmd repair_timing -setup -setup_margin 0 -verbose
+set_max_fanout 100000 [current_design]
+# Buffering is left out of the setup repair: on part-route-7's routed database the repair stopped with signal 11
+# in a recursion after many RSZ-0075 warnings (makeBufferedNet failed) on the long buffered select nets, having
+# taken -71.2 ps to -7.1 ps by resizing and cloning alone.
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 source [file join [file dirname [info script]] hold_mend.tcl]
 mend_hold $::env(ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_R 12

@@ -14,24 +14,25 @@ $(PART)/route.stamp: FORCE | $(PART)/cts.stamp
 		flow/ceq_part/global_route.tcl flow/clock_repeat.tcl flow/hold_mend.tcl flow/stage_figures.tcl
 
 # The engineering change's settings. Hold inside the partition reads 4 to 6 ps worse in the flat timing of the top
-# than alone, and a margin of 15 ps asked for 1,319 hold buffers on part-route-4, so the margin is 8 ps.
-PART_ECO_ARGS = ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUTPUT=5_4_eco ECO_STEM=5_4_eco ECO_HOLD_MARGIN=8 \
-	ECO_CLOCK_SLEW=50 ECO_SUMMARY_TCL=$(CURDIR)/flow/ceq_part/summary.tcl
+# than alone, and a margin of 15 ps asked for 1,319 hold buffers on part-route-4, so the margin is 8 ps. Setup keeps
+# 10 ps for the second detailed route.
+PART_ECO_ARGS = ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_route ECO_STEM=5_4_eco ECO_SETUP_MARGIN=10 \
+	ECO_HOLD_MARGIN=8 ECO_CLOCK_SLEW=50 ECO_MAX_FANOUT=80 ECO_SUMMARY_TCL=$(CURDIR)/flow/ceq_part/summary.tcl
 
 $(PART)/eco.stamp: FORCE | $(PART)/route.stamp
 	@echo "$(PART_ECO_ARGS)" | flow/stamp.sh $@ $(PART)/route.stamp flow/eco.tcl flow/hold_mend.tcl flow/clock_repeat.tcl \
 		flow/stage_figures.tcl flow/ceq_part/summary.tcl
 
 # the threshold-voltage swap's settings, in ps
-PART_SWAP_ARGS = SWAP_INPUT=5_3_fillcell.odb SWAP_SDC=5_route.sdc SWAP_OUTPUT=5_5_swap SWAP_MARGIN=2 SWAP_SETUP_KEEP=10 \
+PART_SWAP_ARGS = SWAP_INPUT=5_3_fillcell.odb SWAP_SDC=5_1_grt.sdc SWAP_OUTPUT=5_5_swap SWAP_MARGIN=2 SWAP_SETUP_KEEP=10 \
 	SWAP_SUMMARY_TCL=$(CURDIR)/flow/ceq_part/summary.tcl
 
 $(PART)/swap.stamp: FORCE | $(PART)/route.stamp
 	@echo "$(PART_SWAP_ARGS)" | flow/stamp.sh $@ $(PART)/route.stamp flow/vt_swap.tcl flow/stage_figures.tcl \
 		flow/ceq_part/summary.tcl
 
-$(PART)/finish.stamp: FORCE | $(PART)/route.stamp
-	@echo | flow/stamp.sh $@ $(PART)/route.stamp flow/ceq_part/final_report.tcl flow/ceq_part/final_summary.tcl
+$(PART)/finish.stamp: FORCE | $(PART)/eco.stamp
+	@echo | flow/stamp.sh $@ $(PART)/eco.stamp flow/ceq_part/final_report.tcl flow/ceq_part/final_summary.tcl
 
 # clock tree, with timing repaired against the built tree
 $(PART_RESULTS)/4_cts.odb: $(PART)/cts.stamp | $(PART_RESULTS)/3_place.odb
@@ -41,23 +42,25 @@ $(PART_RESULTS)/4_cts.odb: $(PART)/cts.stamp | $(PART_RESULTS)/3_place.odb
 $(PART_RESULTS)/5_1_grt.odb: $(PART)/route.stamp | $(PART_RESULTS)/4_cts.odb
 	$(ORFS_BACKEND) do-5_1_grt
 
-$(PART_RESULTS)/5_route.odb: $(PART)/route.stamp | $(PART_RESULTS)/5_1_grt.odb
-	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(PART_RESULTS)/5_3_fillcell.odb: $(PART)/route.stamp | $(PART_RESULTS)/5_1_grt.odb
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell
 
-# Engineering change on the routed database: setup, hold, slew and capacitance repaired against the extracted
-# parasitics, and every net routed again (flow/eco.tcl), since this OpenROAD's detailed router routes every net
-# anew. It costs as much as the detailed route, so it stands apart from the build: finishing reads 5_route.odb.
-$(PART_RESULTS)/5_4_eco.odb: $(PART)/eco.stamp | $(PART_RESULTS)/5_route.odb
+# Engineering change on the routed database, as a stage of the build: setup, hold, slew and capacitance repaired
+# against the extracted parasitics, and every net routed again (flow/eco.tcl), since this OpenROAD's detailed router
+# routes every net anew. It writes 5_route.odb and 5_route.sdc, which finishing reads. Part-route-7 read +10.1 ps of
+# setup at global route and -71.2 ps once routed and extracted (42 endpoints behind the operand selects of the
+# weight engine's units), with 33 pins over their slew limit, so global route's estimate alone does not close it.
+$(PART_RESULTS)/5_route.odb: $(PART)/eco.stamp | $(PART_RESULTS)/5_3_fillcell.odb
 	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(PART_ECO_ARGS)
-	test -s $@
+	test -s $@ && test -s $(PART_RESULTS)/5_route.sdc
 
-eco-part: $(PART_RESULTS)/5_4_eco.odb
+eco-part: $(PART_RESULTS)/5_route.odb
 	@cat $(PART_REPORTS)/5_4_eco_before_summary.rpt $(PART_REPORTS)/5_4_eco_summary.rpt
 
 # Threshold-voltage swap on the routed database (flow/vt_swap.tcl), apart from the build: on part-route-5 it took
 # setup and hold to +2.7 and +0.6 ps, but its GDS left 18 nets open (sign-off's lvs), near the cells that the
 # resizer's own threshold-voltage move had changed. Finishing reads 5_route.odb.
-$(PART_RESULTS)/5_5_swap.odb: $(PART)/swap.stamp | $(PART_RESULTS)/5_route.odb
+$(PART_RESULTS)/5_5_swap.odb: $(PART)/swap.stamp | $(PART_RESULTS)/5_3_fillcell.odb
 	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_swap $(PART_SWAP_ARGS)
 	test -s $@
 

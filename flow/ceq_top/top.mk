@@ -50,8 +50,8 @@ $(TOP_HOME)/route.stamp: FORCE | $(TOP_HOME)/cts.stamp
 		flow/ceq_top/summary.tcl flow/stage_figures.tcl
 
 # The engineering change on the routed top, apart from the build as for the partition (flow/eco.tcl)
-TOP_ECO_ARGS = ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUTPUT=5_4_eco ECO_STEM=5_4_eco ECO_HOLD_MARGIN=5 \
-	ECO_CLOCK_SLEW=50 ECO_SUMMARY_TCL=$(CURDIR)/flow/ceq_top/summary.tcl
+TOP_ECO_ARGS = ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUTPUT=5_4_eco ECO_STEM=5_4_eco ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 \
+	ECO_CLOCK_SLEW=50 ECO_MAX_FANOUT=80 ECO_SUMMARY_TCL=$(CURDIR)/flow/ceq_top/summary.tcl
 
 $(TOP_HOME)/eco.stamp: FORCE | $(TOP_HOME)/route.stamp
 	@echo "$(TOP_ECO_ARGS)" | flow/stamp.sh $@ $(TOP_HOME)/route.stamp flow/eco.tcl flow/hold_mend.tcl flow/clock_repeat.tcl \
