@@ -1,5 +1,5 @@
 Partition from its clock tree again, with the fixes for part-route-6's global route (part-route-7)
-==============================================================================================
+==================================================================================================
 
 The clean build of part-route-6 (``make signoff`` in a fresh clone, build folder outside the repository) was taken
 on from its placement with ``make views-part NUM_CORES=8``, after three changes that part-route-6's global route
@@ -77,4 +77,55 @@ Figures
 At global route the stock repair fixed 769 slew violations with 924 buffers and added 324 hold buffers; the hook
 placed 43 clock repeaters (39 and 4 in two rounds), 912 hold buffers at 297 memory pins, then 12 buffers for setup
 and 270 hold buffers. Global route had no overflow (M2 56%, M3 54% of their derated tracks). The stage took 23
-minutes on 8 threads. Detailed routing started at 00:13 on 8 threads.
+minutes on 8 threads.
+
+Detailed route and finishing
+----------------------------
+
+The detailed route took 2 h 19 min on 8 threads (peak 48.9 GB), against 3 h 51 min for part-route-5; its
+violations went 43,399 / 5,706 / 3,895 / 136 / 6 / 0. The flow's final report, on the extracted parasitics:
+
+- setup -71.2 ps at the slow corner, 42 endpoints (TNS -746.5 ps); hold +1.9 ps at the fast corner;
+- clock pins: worst slew 48.0 ps at the slow corner, none over 55 ps;
+- 33 pins over their slew limit, all loads of one net (below);
+- 150,609 cells, utilization 57.9%.
+
+Every failing endpoint is an operand register of the weight engine's units (``u_engine/g_unit[N].u_unit/a_re_1``,
+``b_re_1``, ``start_re`` and the like), launched from the units' operand selects (``u_issue/op[15]``, ``op[22]`` to
+``op[24]``) or ``bias_channel``. The worst path: the select's register is clocked at 472.4 ps and the operand
+register at 393.7 ps (78.7 ps against the path, 23.1 ps of it given back as reconvergence credit), and the select
+fans out to about 500 loads through an inverter and a chain of nine BUFx16f and BUFx24 buffers of 60 loads each,
+two of which take 117 and 136 ps on long wires. Global route's estimate had read +10.1 ps.
+
+The 33 pins over their limit are the loads of ``u_engine/net29052``, a BUFx24 with 98 loads, 21.4 fF of wire and
+75 fF of pins, 38 ps of slew at the driver and up to 0.372 ns at the far pins at the fast corner. The constant
+net of part-route-5 is gone: the tie fold replaced its inverter.
+
+Sign-off, checks rtl, clocks, slack and electrical (``signoff run --only``, run from the clean clone):
+
+- rtl passes: every register's next state equals the RTL's (8 of 64,391 compare points on 20,000 random cycles);
+- clocks passes: clock slew at TT and port skew at every corner;
+- slack: setup -71.2 ps at SS (42 endpoints); every hold item passes;
+- electrical: slew over the limit on that net, 21 pins at SS, 24 at TT, 33 at FF.
+
+``make check-floorplan-part CHECK_STAGE=6_final``: every figure passes but utilization, 57.9% against 52% within
+2 points; SLVT cells are 15.4%.
+
+The engineering change, tried up to its route
+---------------------------------------------
+
+Since global route's estimate does not see these nets, the change on the routed database (``flow/eco.tcl``,
+repair on the extracted parasitics, then every net routed again) becomes a stage of the partition's build. It was
+run on part-route-7's routed database up to the detailed route, which was left out (a test script in place of
+the router):
+
+- The setup repair stopped with signal 11 twice, in a recursion, after taking -71.2 ps to -7.1 ps; with buffering
+  left out it stopped in the same way, and with cloning left out as well it finished: +10.2 ps of setup by
+  resizing 61 cells, 6 hold buffers for +8.2 ps of hold.
+- The slew repair found 3 nets with a violation and changed nothing, since the resizer's estimate of the wire
+  reads under the limit. A fanout limit for that repair alone splits such nets: at 40 it buffered 552 nets with
+  5,958 cells (+1.9% of area) and left 973 endpoints for the setup repair; at 80, 21 nets with 296 buffers.
+- With the fanout limit at 80, setup ends at +10.0 ps (263 cells resized), hold at +8.2 ps (7 buffers), no pin
+  over its slew limit on the resizer's estimate, 652 cells changed in all.
+
+The second detailed route has not run: it takes about as long as the first, and runs in the next ``make``.

@@ -218,14 +218,14 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not recorded
    * - part-route-7
      - ceq_part
-     - detailed route (running at the time of this record), from part-route-6's placement with the tie fold, the global-route hook and 10 ps of setup margin
-     - +9.8 after the clock tree's repair; +10.1 at global route
-     - 0.0 at global route
-     - +10.0 at global route
+     - GDS and views, from part-route-6's placement with the tie fold, the global-route hook and 10 ps of setup margin; sign-off's rtl, clocks, slack and electrical checks
+     - +9.8 after the clock tree's repair; +10.1 at global route; -71.2 routed (42 endpoints)
+     - -0.747 routed
+     - +10.0 at global route; +1.9 routed
      - 0 at global route
-     - not routed yet
-     - 142,770 at synthesis, 150,609 after global route
-     - 22,882 after global route
+     - 0 router violations (2 h 19 min, 8 threads)
+     - 142,770 at synthesis, 150,609 routed
+     - 22,882 routed
    * - part-rtl-1
      - ceq_part
      - synthesis with the register arrays mapped before it, and sign-off's rtl check on its netlist
@@ -252,3 +252,7 @@ The picture runs/images/ceq_top_route6.png is the routing picture that the flow'
 route-6 (reports/asap7/ceq_top/base/final_routing.webp.png in the top's build folder): the four partitions along
 the north edge, the distributor and return buses along the strip below them, and the reorder RAM column at the
 east end.
+
+The picture runs/images/ceq_part_route7.png is the picture of the whole layout that the flow's final report writes
+for part-route-7 (reports/asap7/ceq_part/base/final_all.webp.png in the partition's build folder): the weight and
+covariance RAMs across the north, and the routing densest over the weight engine in the middle.

@@ -1,5 +1,5 @@
 Top: hold and clock slew of top route-6 traced, and their fixes tried up to global route (top trial-7)
-===================================================================================================
+======================================================================================================
 
 Top route-6 ended with hold misses in the reorder buffer (-9.8 ps at FF, 132 endpoints in the flow's own reading
 of its final database) and 4 clock pins at 61.4 ps of slew at TT (runs/top-route-6.rst). Both were read on that
