@@ -254,5 +254,5 @@ the north edge, the distributor and return buses along the strip below them, and
 east end.
 
 The picture runs/images/ceq_part_route7.png is the picture of the whole layout that the flow's final report writes
-for part-route-7 (reports/asap7/ceq_part/base/final_all.webp.png in the partition's build folder): the weight and
-covariance RAMs across the north, and the routing densest over the weight engine in the middle.
+for part-route-7 (reports/asap7/ceq_part/base/final_all.webp.png in the partition's build folder), with the RAMs
+across the north as in part-route-4 and the ports along the south edge.

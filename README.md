@@ -5,7 +5,9 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 ![placed top level](runs/images/ceq_top_place.png)
 
-The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-6.rst). The partition as routed in part-route-5 (detailed route 3 h 51 min, no violation), judged with this landing's RTL, ends SIGNOFF OPEN with 23 checks passed. The top, built again against part-route-5's views in top route-6 (detailed route 1 h 22 min, no violation), now passes its gate-level runs, RTL check, macros check, slew limits and mutation score, and ends SIGNOFF OPEN with 26 checks passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing, power, coverage and the bench pass at both levels. What fails is listed in signoff/pending with its figure: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check, whose cause is traced and whose fix passes on a new synthesis but has no layout yet (runs/part-rtl-1.rst); at the top, hold by 9.8 ps between registers of the reorder buffer and 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels reads 70 ps of clock skew on its worst boundary path, against 50 ps. Hold lost 20 to 25 ps between global and detailed routing in both top runs, so the next partition and top runs need more hold margin at global route where the clock is gated, or one full-reroute engineering change (flow/eco.tcl), which costs a whole detailed route because this OpenROAD's router routes every net again. A `make signoff` from a clean checkout of this landing was started and reached the partition's global route (-9.7 ps setup, +9.9 ps hold, no overflow) before it was stopped ahead of detailed routing (runs/part-route-6.rst), after two faults of the build itself were fixed on the way (a parallel call of the flow's stages, and a placer crash that virtual timing-driven rounds avoid); its detailed route takes about four hours of the whole machine. The partition is more than five times its planned size, which is why one detailed route fills the build machine.
+The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-6.rst): the partition as routed in part-route-5, judged with the current RTL, ends SIGNOFF OPEN with 23 checks passed, and the top, routed against part-route-5's views in top route-6, ends SIGNOFF OPEN with 26 checks passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing, power, coverage, the bench and the mutation score pass at both levels. What fails is listed in signoff/pending with its figure: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check (runs/part-rtl-1.rst); at the top, hold by 9.8 ps in the reorder buffer, 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels reads 70 ps of clock skew on its worst boundary path, against 50 ps.
+
+Each of those misses has a traced cause and a fix in the flow that has been run up to global route, not yet through detailed routing and sign-off: at the partition (runs/part-route-7.rst), constants behind inverters become tie cells, clock pins over 45 ps on the global route's parasitics get repeaters, the memories' data pins keep 30 ps of hold, and repairs keep 10 ps of setup, which took global route to +10.1 ps of setup, +10.0 ps of hold, no clock pin over 55 ps and no pin over its slew limit; at the top (runs/top-trial-7.rst), leaf clock buffers that stood 40 to 50 um from their registers move to them, the reorder buffer's entries are repaired with 15 ps more hold uncertainty at global route, where hold lost 11 to 22 ps to the extracted tree, and the reset pins are repaired against inputs 30 ps early. `make signoff` has not yet run end to end from a clean checkout: its partition alone takes about 5 hours here, of which the detailed route is nearly 4 hours of the whole machine (48 GB, runs/part-route-6.rst and runs/part-route-7.rst). The partition is more than five times its planned size, which is why one detailed route fills the build machine.
 
 Targets
 -------
