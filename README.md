@@ -5,9 +5,9 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 ![placed top level](runs/images/ceq_top_place.png)
 
-The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-6.rst): the partition as routed in part-route-5, judged with the current RTL, ends SIGNOFF OPEN with 23 checks passed, and the top, routed against part-route-5's views in top route-6, ends SIGNOFF OPEN with 26 checks passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing, power, coverage, the bench and the mutation score pass at both levels. What fails is listed in signoff/pending with its figure: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check (runs/part-rtl-1.rst); at the top, hold by 9.8 ps in the reorder buffer, 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels reads 70 ps of clock skew on its worst boundary path, against 50 ps.
+The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-6.rst): the partition as routed in part-route-5, judged with the current RTL, ends SIGNOFF OPEN with 23 checks passed, and the top, routed against part-route-5's views in top route-6, ends SIGNOFF OPEN with 26 checks passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing, power, coverage, the bench and the mutation score pass at both levels. What failed in those runs: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check (runs/part-rtl-1.rst); at the top, hold by 9.8 ps in the reorder buffer, 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels reads 70 ps of clock skew on its worst boundary path, against 50 ps. signoff/pending lists what is still open, each with its latest figure.
 
-Each of those misses has a traced cause and a fix in the flow that has been run up to global route, not yet through detailed routing and sign-off: at the partition (runs/part-route-7.rst), constants behind inverters become tie cells, clock pins over 45 ps on the global route's parasitics get repeaters, the memories' data pins keep 30 ps of hold, and repairs keep 10 ps of setup, which took global route to +10.1 ps of setup, +10.0 ps of hold, no clock pin over 55 ps and no pin over its slew limit; at the top (runs/top-trial-7.rst), leaf clock buffers that stood 40 to 50 um from their registers move to them, the reorder buffer's entries are repaired with 15 ps more hold uncertainty at global route, where hold lost 11 to 22 ps to the extracted tree, and the reset pins are repaired against inputs 30 ps early. `make signoff` has not yet run end to end from a clean checkout: its partition alone takes about 5 hours here, of which the detailed route is nearly 4 hours of the whole machine (48 GB, runs/part-route-6.rst and runs/part-route-7.rst). The partition is more than five times its planned size, which is why one detailed route fills the build machine.
+Since then the partition was routed again from a clean checkout's placement (part-route-7, detailed route 2 h 19 min, no violation), with constants behind inverters folded into tie cells, clock repeaters and 30 ps of hold at the memories' data pins added on the global route's parasitics, and 10 ps of setup margin. Sign-off's rtl and clocks checks now pass on it, and every hold check; its setup misses by 71.2 ps on 42 operand registers of the weight engine, behind select nets whose routed wires global route's estimate did not see (+10.1 ps there), and one net of 98 loads is over the slew limit (runs/part-route-7.rst). The change on the routed database (flow/eco.tcl: repair on the extracted parasitics, then every net routed again) is therefore a stage of the partition's build now; run on part-route-7 up to its route it reaches +10.0 ps of setup, +8.2 ps of hold and no slew violation on the resizer's estimate, and its second detailed route has not run yet. At the top (runs/top-trial-7.rst), leaf clock buffers that stood 40 to 50 um from their registers move to them, the reorder buffer's entries are repaired with 15 ps more hold uncertainty at global route, where hold lost 11 to 22 ps to the extracted tree, and the reset pins are repaired against inputs 30 ps early; these were run up to global route on top route-6's placement, not yet routed. `make signoff` has not yet run end to end from a clean checkout: the partition alone takes about 6 hours here with its two detailed routes, each of about 2 to 4 hours and the whole 48 GB machine. The partition is more than five times its planned size, which is why one detailed route fills the build machine.
 
 Targets
 -------
@@ -21,12 +21,12 @@ Targets
 | receiver quality | SINR within 2.5 dB of the ideal MMSE-IRC, unit gain within 0.5 dB, noise variance within 2 dB | met at 1 and 4 layers, with and without an interferer | `make quality` |
 | residual covariance | stored diagonal equal to 3/64 of the injected noise variance | within 4 standard errors at 1 and 4 layers, band edges included | `make quality` |
 | control outputs after reset | never unknown | none unknown | `make check-xprop` (Icarus, four-state) |
-| partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis; 130,790 in sign-off's count, buffers and ties aside; 142,770 at synthesis of this landing's RTL and flow, not yet placed | trial-3, `signoff run` on part-route-5, part-rtl-1 |
+| partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis of the frozen RTL (trial-3); 130,790 in sign-off's count, buffers and ties aside (part-route-5); 142,770 at synthesis of the current RTL and flow, 150,609 routed (part-route-7) | trial-3, `signoff run` on part-route-5, part-route-7 |
 | top cells | about 14,000 (sign-off bar 28,050) | 27,118 at synthesis, partitions aside; 25,248 in sign-off's count | top route-6 |
-| core_clk at SS, partition | placed WNS no worse than -62 ps; no negative slack after routing | +82.8 ps after detailed placement (trial-3); after routing, -2.6 ps setup (5 endpoints) and -10.5 ps hold at FF (18 endpoints), in the flow's extraction and in sign-off's slack check alike | trial-3, part-route-5 |
+| core_clk at SS, partition | placed WNS no worse than -62 ps; no negative slack after routing | +82.8 ps after detailed placement (trial-3); routed: -71.2 ps setup (42 endpoints) and hold met at every corner in sign-off's slack check (part-route-7); the engineering change's repair reaches +10.0 ps before its route | trial-3, part-route-7 |
 | core_clk at SS, top | placed WNS no worse than -62 ps | +119.3 ps after placement; after routing no setup miss (+13.9 ps in the final report) and hold -9.8 ps at FF on 134 endpoints of the reorder buffer in sign-off's slack check | top route-6 |
-| SLVT share | at most 25% of cells | 13.5% (partition), 8.7% (top) after routing | `make check-floorplan-part`, `make check-floorplan-top` with CHECK_STAGE=6_final on part-route-5 and top route-6 |
-| partition utilization | 52% within 2 points | 51.4% after detailed placement, 55.2% after routing (a miss) | trial-3, `make check-floorplan-part CHECK_STAGE=6_final` on part-route-5 |
+| SLVT share | at most 25% of cells | 15.4% (partition, part-route-7), 8.7% (top, route-6) after routing | `make check-floorplan-part`, `make check-floorplan-top` with CHECK_STAGE=6_final |
+| partition utilization | 52% within 2 points | 53.7% after detailed placement (part-route-6), 57.9% after routing (a miss) | `make check-floorplan-part CHECK_STAGE=6_final` on part-route-7 |
 | outline | 2:1, long edge south | 695.5 x 347.8 um, channels 10.9 um | `make check-floorplan-top CHECK_STAGE=6_final` on top route-6 |
 | scan chains | every chain flushes | every chain flushes on the final netlists: the partition's 8 chains of 21,265 flops, and the top's 8 chains of 93,889 flops through the top's segment and u_part0 to u_part3 (12 minutes, the partition verilated once for its four instances) | `make check-scan-top CHECK_STAGE=6_final` on part-route-5 and top route-6 |
 | coverage | 90% of lines and of branches | 99.5% of lines, 99.0% of branches | `signoff run` (coverage) at the top, on this landing's RTL |
@@ -52,7 +52,7 @@ The test command is `make ci`. It runs the model's quality test, the project's o
 | `make quality` | the receiver quality test of the model against the ideal MMSE-IRC |
 | `make synth-part`, `make place-part` | the partition through synthesis and placement, in build/ceq_part |
 | `make cts-part`, `make route-part`, `make finish-part`, `make views-part` | the partition's clock tree, routing, GDS and its views for the top |
-| `make eco-part`, `make swap-part`, `make eco-top`, `make swap-top` | changes on a routed database, outside the build: repair with a second route in full (flow/eco.tcl), and threshold-voltage swaps (flow/vt_swap.tcl), whose GDS left nets open in part-route-5 |
+| `make eco-part`, `make swap-part`, `make eco-top`, `make swap-top` | changes on a routed database: repair with a second route in full (flow/eco.tcl; a stage of the partition's build, apart from the top's), and threshold-voltage swaps (flow/vt_swap.tcl, apart from the build), whose GDS left nets open in part-route-5 |
 | `make synth-top`, `make place-top`, `make cts-top`, `make route-top`, `make final-top` | the top level, in build/ceq_top |
 | `make own-checks` | the project's own checks: scan flush, four-state run, full slot, flat timing, floorplan targets |
 | `make check-bad-inputs` | each own check on its bad input from tests/cases, passing only when the expected figures fail |
