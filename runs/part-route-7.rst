@@ -128,4 +128,8 @@ the router):
 - With the fanout limit at 80, setup ends at +10.0 ps (263 cells resized), hold at +8.2 ps (7 buffers), no pin
   over its slew limit on the resizer's estimate, 652 cells changed in all.
 
-The second detailed route has not run: it takes about as long as the first, and runs in the next ``make``.
+The stage itself (``make eco-part`` in the clean build) was then started to see its route begin: extraction, the
+same repairs and figures as above, every wire of 150,663 nets removed, and the detailed router's first iteration
+kept pace with the first detailed route's (8,745 violations at 30% against 8,756, 16,869 at 60% against 16,824,
+23,560 at 80%, 46 GB). It was stopped in that first iteration, since the route takes about as long as the first
+one (2 h 19 min) and did not fit in the time left; the next ``make`` runs it from the start.
