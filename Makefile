@@ -14,7 +14,8 @@ PART_RTL = $(if $(wildcard designs/ceq_part.json),$(shell python3 -c 'import jso
 ORFS_PART = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ceq_part/config.mk \
 	WORK_HOME=$(abspath $(PART)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all ci quality cases synth-part place-part ci-flow check-floorplan check-withdrawn-shape signoff FORCE
+.PHONY: all ci quality cases synth-part place-part ci-flow check-floorplan check-withdrawn-shape signoff signoff-part-run signoff-top-run \
+	own-checks-layout FORCE
 
 all: place-part
 
@@ -87,11 +88,33 @@ quality:
 	cd model && python3 test_quality.py
 
 # every level to GDS with its views, then the sign-off command and the project's own checks, all of them run
-# whatever the earlier ones gave. The top is floorplanned and placed while the partition is routed.
+# whatever the earlier ones gave. The partition's sign-off runs as soon as its GDS is written, beside the top's flow
+# (about an hour each); the top's follows it, since its levels check reads the partition's result. The checks that
+# read no sign-off output run beside the top's sign-off, and flat timing, which reads both levels' sign-off
+# netlists and parasitics, runs last.
+SIGNOFF_RC = build/signoff_rc
+
+signoff-part-run: finish-part
+	mkdir -p $(SIGNOFF_RC)
+	signoff run signoff/ceq_part.toml; echo $$? > $(SIGNOFF_RC)/ceq_part
+
+signoff-top-run:
+	mkdir -p $(SIGNOFF_RC)
+	signoff run signoff/ceq_top.toml; echo $$? > $(SIGNOFF_RC)/ceq_top
+
+own-checks-layout:
+	mkdir -p $(SIGNOFF_RC)
+	$(MAKE) check-xprop check-fullslot check-floorplan-part check-floorplan-top check-scan-part check-scan-top \
+		check-clock-pins CHECK_STAGE=6_final; echo $$? > $(SIGNOFF_RC)/own_checks
+
 signoff:
-	$(MAKE) -j2 views-part final-top
+	rm -rf $(SIGNOFF_RC)
+	$(MAKE) -j2 signoff-part-run views-part final-top
+	$(MAKE) -j2 signoff-top-run own-checks-layout
 	@result=0; \
-	signoff run signoff/ceq_part.toml || result=1; \
-	signoff run signoff/ceq_top.toml || result=1; \
-	$(MAKE) own-checks CHECK_STAGE=6_final || result=1; \
+	$(MAKE) check-flat-timing || result=1; \
+	for step in ceq_part ceq_top own_checks; do \
+	  rc=$$(cat $(SIGNOFF_RC)/$$step 2>/dev/null); echo "make signoff: $$step exit status $${rc:-missing}"; \
+	  test "$$rc" = 0 || result=1; \
+	done; \
 	exit $$result

@@ -57,7 +57,7 @@ The test command is `make ci`. It runs the model's quality test, the project's o
 | `make own-checks` | the project's own checks: scan flush, four-state run, full slot, flat timing, floorplan targets |
 | `make check-bad-inputs` | each own check on its bad input from tests/cases, passing only when the expected figures fail |
 | `make ci` | the checks that run at every landing |
-| `make signoff` | every level from a clean checkout, then `signoff run` on each level and the own checks; the top is synthesized while the partition is built, and floorplanned once the partition's routed abstract exists, and the partition's detailed route needs all of a 48 GB machine and some swap |
+| `make signoff` | every level from a clean checkout, then `signoff run` on each level and the own checks; the top is synthesized while the partition is built, and floorplanned once the partition's routed abstract exists, and the partition's detailed route needs all of a 48 GB machine and some swap; the partition's sign-off runs beside the top's flow, the top's beside the own checks that read no sign-off output, and flat timing last; each step's exit status is printed at the end |
 
 Required tools: the `signoff` command (version 1.6), OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME, $PDK_ROOT), Yosys with read_slang, Verilator 5, Icarus Verilog, Python 3 with NumPy. `signoff` is the project's sign-off: nothing else signs the design off.
 
