@@ -118,12 +118,15 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# The database and its SDC are written before the extraction of the summary: extract_parasitics drops the router's
+# patches (the metal that meets the minimum-area rule and the like), and a database written after it left 24,126
+# minimum-area and 12,000 corner-spacing markers in sign-off's routing check of part-route-8.
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+
 extract_and_read $::env(ECO_STEM)
 write_summary $::env(ECO_STEM)
 set out [open $::env(REPORTS_DIR)/$::env(ECO_STEM)_summary.rpt a]
 puts $out "\nengineering change: $changed_cells cells added, moved, resized or removed, $wires nets routed again,\
 $violations routing violations left"
 close $out
-
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
