@@ -226,6 +226,16 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - 0 router violations (2 h 19 min, 8 threads)
      - 142,770 at synthesis, 150,609 routed
      - 22,882 routed
+   * - part-route-8
+     - ceq_part
+     - the engineering change on part-route-7's routing (repair on extracted parasitics, every net routed again), GDS and views; the whole sign-off
+     - -45.3 routed again (60 endpoints)
+     - -1.038 routed again
+     - +8.4 routed again
+     - not recorded
+     - 0 router violations (2 h 17 min, 8 threads); about 38,000 routing markers and 34,342 layout-check markers at sign-off, the router's patches lost (runs/part-route-8.rst)
+     - 150,912 routed again
+     - 22,910 routed again
    * - part-rtl-1
      - ceq_part
      - synthesis with the register arrays mapped before it, and sign-off's rtl check on its netlist
