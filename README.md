@@ -7,7 +7,7 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-6.rst): the partition as routed in part-route-5, judged with the current RTL, ends SIGNOFF OPEN with 23 checks passed, and the top, routed against part-route-5's views in top route-6, ends SIGNOFF OPEN with 26 checks passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing, power, coverage, the bench and the mutation score pass at both levels. What failed in those runs: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check (runs/part-rtl-1.rst); at the top, hold by 9.8 ps in the reorder buffer, 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels reads 70 ps of clock skew on its worst boundary path, against 50 ps. signoff/pending lists what is still open, each with its latest figure.
 
-Since then the partition was routed again from a clean checkout's placement (part-route-7, detailed route 2 h 19 min, no violation), with constants behind inverters folded into tie cells, clock repeaters and 30 ps of hold at the memories' data pins added on the global route's parasitics, and 10 ps of setup margin. Sign-off's rtl and clocks checks now pass on it, and every hold check; its setup misses by 71.2 ps on 42 operand registers of the weight engine, behind select nets whose routed wires global route's estimate did not see (+10.1 ps there), and one net of 98 loads is over the slew limit (runs/part-route-7.rst). The change on the routed database (flow/eco.tcl: repair on the extracted parasitics, then every net routed again) is therefore a stage of the partition's build now; run on part-route-7 up to its route it reaches +10.0 ps of setup, +8.2 ps of hold and no slew violation on the resizer's estimate, and its second detailed route has not run yet. At the top (runs/top-trial-7.rst), leaf clock buffers that stood 40 to 50 um from their registers move to them, the reorder buffer's entries are repaired with 15 ps more hold uncertainty at global route, where hold lost 11 to 22 ps to the extracted tree, and the reset pins are repaired against inputs 30 ps early; these were run up to global route on top route-6's placement, not yet routed. The build's engineering change has since been routed from a clean checkout (runs/part-route-8.rst): every net routed again in 2 h 17 min, setup -45.3 ps at the slow corner on 60 endpoints (from -71.2 ps), hold +8.4 ps, no pin over its slew limit, 150,912 cells. The partition's whole `signoff run` on it ended SIGNOFF FAIL with 20 checks passed: the change wrote its database after the extraction of its summary, which drops the detailed router's patches, so routing, drc and lvs failed on about 38,000 minimum-area and spacing markers and 20 missing M2 shapes; the script now writes the database first, and that route has not run again yet. `make signoff` has not yet run end to end from a clean checkout: the partition alone takes about 6 hours here with its two detailed routes of about 2 h 20 min each, and each detailed route peaks at 49 GB on 8 threads, so the build machine needs swap beside its 48 GB (on a machine without swap the kernel stopped the first detailed route after 68 minutes). The partition is more than five times its planned size, which is why one detailed route fills the build machine.
+Since then the partition was routed again from a clean checkout's placement (part-route-7, detailed route 2 h 19 min, no violation), with constants behind inverters folded into tie cells, clock repeaters and 30 ps of hold at the memories' data pins added on the global route's parasitics, and 10 ps of setup margin. Sign-off's rtl and clocks checks now pass on it, and every hold check; its setup misses by 71.2 ps on 42 operand registers of the weight engine, behind select nets whose routed wires global route's estimate did not see (+10.1 ps there), and one net of 98 loads is over the slew limit (runs/part-route-7.rst). The change on the routed database (flow/eco.tcl: repair on the extracted parasitics, then every net routed again) is therefore a stage of the partition's build now; run on part-route-7 up to its route it reaches +10.0 ps of setup, +8.2 ps of hold and no slew violation on the resizer's estimate, and its second detailed route has not run yet. At the top (runs/top-trial-7.rst), leaf clock buffers that stood 40 to 50 um from their registers move to them, the reorder buffer's entries are repaired with 15 ps more hold uncertainty at global route, where hold lost 11 to 22 ps to the extracted tree, and the reset pins are repaired against inputs 30 ps early; these were run up to global route on top route-6's placement, not yet routed. The build's engineering change has since been routed from a clean checkout (runs/part-route-8.rst): every net routed again in 2 h 17 min, setup -45.3 ps at the slow corner on 60 endpoints (from -71.2 ps), hold +8.4 ps, no pin over its slew limit, 150,912 cells. The partition's whole `signoff run` on it ended SIGNOFF FAIL with 20 checks passed: the change wrote its database after the extraction of its summary, which drops the detailed router's patches, so routing, drc and lvs failed on about 38,000 minimum-area and spacing markers and 20 missing M2 shapes; the script now writes the database first, and that route has not run again yet. `make signoff` has not yet run end to end from a clean checkout: the partition alone takes about 6 hours here with its two detailed routes of about 2 h 20 min each, and each detailed route peaks at 49 GB on 8 threads, so the build machine needs swap beside its 48 GB (on a machine without swap the kernel stopped the first detailed route after 68 minutes; with 24 GB of swap added by hand the same route, from a clean checkout of commit 6620656, finished in 2 h 39 min with a peak of 48.9 GB and no violation left, where the engineering change's route was still to run). The partition is more than five times its planned size, which is why one detailed route fills the build machine.
 
 Targets
 -------
