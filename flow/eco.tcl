@@ -11,6 +11,7 @@
 #   costs as much as the detailed route itself (at the partition it is a stage of the build, flow/ceq_part/backend.mk;
 #   at the top it stands apart);
 # - filler cells go back, and the result is extracted again for the summary, REPORTS_DIR/ECO_STEM_summary.rpt.
+# A level that needs none of these repairs is passed on unchanged.
 # The summary procedure comes from ECO_SUMMARY_TCL.
 source $::env(SCRIPTS_DIR)/load.tcl
 foreach name {ECO_INPUT ECO_SDC ECO_OUTPUT ECO_STEM ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_MAX_FANOUT
@@ -47,6 +48,38 @@ proc placement_snapshot {} {
 
 extract_and_read $::env(ECO_STEM)_before
 write_summary $::env(ECO_STEM)_before
+
+# A routed level with no setup, hold, slew or capacitance miss at any corner, and no clock pin over ECO_CLOCK_SLEW,
+# is passed on as it is, so that the route is not run twice. The input file is copied, since the extraction has
+# dropped the router's patches from the loaded database.
+source [file join [file dirname [info script]] stage_figures.tcl]
+set far_clock_pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach {iterm slew} [clock_pin_slews $net] {
+      if {$slew > $::env(ECO_CLOCK_SLEW)} {
+        incr far_clock_pins
+      }
+    }
+  }
+}
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "engineering change: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $electrical slew and\
+capacitance violations, $far_clock_pins clock pins over $::env(ECO_CLOCK_SLEW) ps"
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $far_clock_pins == 0} {
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+  file copy -force $::env(REPORTS_DIR)/$::env(ECO_STEM)_before_summary.rpt \
+    $::env(REPORTS_DIR)/$::env(ECO_STEM)_summary.rpt
+  set out [open $::env(REPORTS_DIR)/$::env(ECO_STEM)_summary.rpt a]
+  puts $out "\nengineering change: nothing to repair, the routed database is passed on unchanged"
+  close $out
+  puts "engineering change: nothing to repair, the routed database is passed on unchanged"
+  exit
+}
+
 set before [placement_snapshot]
 
 log_cmd remove_fillers

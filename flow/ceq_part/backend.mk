@@ -47,7 +47,8 @@ $(PART_RESULTS)/5_3_fillcell.odb: $(PART)/route.stamp | $(PART_RESULTS)/5_1_grt.
 
 # Engineering change on the routed database, as a stage of the build: setup, hold, slew and capacitance repaired
 # against the extracted parasitics, and every net routed again (flow/eco.tcl), since this OpenROAD's detailed router
-# routes every net anew. It writes 5_route.odb and 5_route.sdc, which finishing reads. Part-route-7 read +10.1 ps of
+# routes every net anew. It writes 5_route.odb and 5_route.sdc, which finishing reads; a routed partition with no
+# setup, hold, slew or capacitance miss and no clock pin over ECO_CLOCK_SLEW is passed on unchanged, without the second route. Part-route-7 read +10.1 ps of
 # setup at global route and -71.2 ps once routed and extracted (42 endpoints behind the operand selects of the
 # weight engine's units), with 33 pins over their slew limit, so global route's estimate alone does not close it.
 $(PART_RESULTS)/5_route.odb: $(PART)/eco.stamp | $(PART_RESULTS)/5_3_fillcell.odb
