@@ -20,7 +20,12 @@ module ceq_engine_issue
   input  logic [5:0] word_number [3],
 
   output logic       issue,
-  output op_t        op
+  output op_t        op,
+
+  // one-hot operand selects
+  output logic [31:0] a_select,
+  output logic [15:0] a_lower_select,
+  output logic [31:0] b_select
 );
 
   // assertions count from the first reset, since a start from any state may break them before it
@@ -474,9 +479,13 @@ module ceq_engine_issue
   endfunction
 
   decoded_t decoded;
+  decoded_t cursor_decoded;
+  decoded_t next_decoded;
   op_t      now;
 
   assign now = decoded.op;
+  assign cursor_decoded = decode(cursor, layers_m1);
+  assign next_decoded = decode(next, layers_m1);
 
   always_comb begin
     ready = 1'b0;
@@ -666,17 +675,28 @@ module ceq_engine_issue
       second_cycle <= first_cycle;
   end
 
+  // The operand indices are also registered one-hot, one bit per store entry, for the weight engine's
+  // operand multiplexers, because a binary index bit fans out to about 500 loads there and missed setup.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cursor <= '0;
       decoded <= '0;
+      a_select <= '0;
+      a_lower_select <= '0;
+      b_select <= '0;
     end else if (first_cycle) begin
       cursor <= front_seek(4'd0, 2'd0, 3'(LAYER_A) < layers, 3'(LAYER_B) < layers);
     end else if (second_cycle) begin
-      decoded <= decode(cursor, layers_m1);
+      decoded <= cursor_decoded;
+      a_select <= 32'd1 << cursor_decoded.op.a_index;
+      a_lower_select <= 16'd1 << cursor_decoded.op.a_index[3:0];
+      b_select <= 32'd1 << cursor_decoded.op.b_index;
     end else if (issue) begin
       cursor <= next;
-      decoded <= decode(next, layers_m1);
+      decoded <= next_decoded;
+      a_select <= 32'd1 << next_decoded.op.a_index;
+      a_lower_select <= 16'd1 << next_decoded.op.a_index[3:0];
+      b_select <= 32'd1 << next_decoded.op.b_index;
     end
   end
 
@@ -684,6 +704,15 @@ module ceq_engine_issue
   always_ff @(posedge clk) begin
     if (rst_n && checking) begin
       assert (!(first_cycle || second_cycle) || decoded.phase == PH_IDLE);
+    end
+  end
+
+  // the one-hot selects match the op's indices
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
+      assert (decoded.phase == PH_IDLE || a_select == (32'd1 << now.a_index));
+      assert (decoded.phase == PH_IDLE || a_lower_select == (16'd1 << now.a_index[3:0]));
+      assert (decoded.phase == PH_IDLE || b_select == (32'd1 << now.b_index));
     end
   end
 

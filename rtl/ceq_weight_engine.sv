@@ -798,6 +798,9 @@ module ceq_weight_engine
     op_t                issued;
     op_t                at_1;
     op_t                at_3;
+    logic [31:0]        a_select;
+    logic [15:0]        a_lower_select;
+    logic [31:0]        b_select;
 
     assign issued = op[u];
     assign at_1 = op_1[u];
@@ -820,7 +823,10 @@ module ceq_weight_engine
       .exponent_valid    (exponent_valid),
       .word_number       (word_number),
       .issue             (issue[u]),
-      .op                (op[u])
+      .op                (op[u]),
+      .a_select          (a_select),
+      .a_lower_select    (a_lower_select),
+      .b_select          (b_select)
     );
 
     assign word = buffer[issued.word_entry];
@@ -830,17 +836,35 @@ module ceq_weight_engine
     // 18 bits, and this unit reads lower entries of its own rows alone
     logic signed [17:0] channel_re;
     logic signed [17:0] channel_im;
+    logic [5:0]         own_top_re;
+    logic [5:0]         own_top_im;
     logic [5:0]         channel_top_re;
     logic [5:0]         channel_top_im;
-    logic [4:0]         own_channel;
-    logic [4:0]         own_lower;
+    logic signed [17:0] lower_re;
+    logic signed [17:0] lower_im;
 
-    assign own_channel = {issued.a_index[4:1], 1'(u)};
-    assign own_lower = {1'(u), issued.a_index[3:0]};
-    assign channel_re = z_re[issued.a_index][17:0];
-    assign channel_im = z_im[issued.a_index][17:0];
-    assign channel_top_re = issued.a_index[0] == 1'(u) ? z_re[own_channel][23:18] : {6{channel_re[17]}};
-    assign channel_top_im = issued.a_index[0] == 1'(u) ? z_im[own_channel][23:18] : {6{channel_im[17]}};
+    // one-hot operand multiplexers
+    always_comb begin
+      channel_re = '0;
+      channel_im = '0;
+      own_top_re = '0;
+      own_top_im = '0;
+      lower_re = '0;
+      lower_im = '0;
+      for (int n = 0; n < 32; n++) begin
+        channel_re = channel_re | ({18{a_select[n]}} & z_re[n][17:0]);
+        channel_im = channel_im | ({18{a_select[n]}} & z_im[n][17:0]);
+      end
+      for (int n = 0; n < 16; n++) begin
+        own_top_re = own_top_re | ({6{a_select[2 * n + u]}} & z_re[2 * n + u][23:18]);
+        own_top_im = own_top_im | ({6{a_select[2 * n + u]}} & z_im[2 * n + u][23:18]);
+        lower_re = lower_re | ({18{a_lower_select[n]}} & l_re[16 * u + n]);
+        lower_im = lower_im | ({18{a_lower_select[n]}} & l_im[16 * u + n]);
+      end
+    end
+
+    assign channel_top_re = issued.a_index[0] == 1'(u) ? own_top_re : {6{channel_re[17]}};
+    assign channel_top_im = issued.a_index[0] == 1'(u) ? own_top_im : {6{channel_im[17]}};
 
     always_comb begin
       if (issued.a_from_word) begin
@@ -850,14 +874,32 @@ module ceq_weight_engine
         a_re = {channel_top_re, channel_re};
         a_im = {channel_top_im, channel_im};
       end else begin
-        a_re = 24'(l_re[own_lower]);
-        a_im = 24'(l_im[own_lower]);
+        a_re = 24'(lower_re);
+        a_im = 24'(lower_im);
       end
     end
 
     logic [2:0] pivot_index;
 
     assign pivot_index = (issued.kind == OP_V_SCALE) ? issued.row[2:0] : issued.col[2:0];
+
+    logic signed [17:0] b_channel_re;
+    logic signed [17:0] b_channel_im;
+    logic signed [17:0] b_lower_re;
+    logic signed [17:0] b_lower_im;
+
+    always_comb begin
+      b_channel_re = '0;
+      b_channel_im = '0;
+      b_lower_re = '0;
+      b_lower_im = '0;
+      for (int n = 0; n < 32; n++) begin
+        b_channel_re = b_channel_re | ({18{b_select[n]}} & z_re[n][17:0]);
+        b_channel_im = b_channel_im | ({18{b_select[n]}} & z_im[n][17:0]);
+        b_lower_re = b_lower_re | ({18{b_select[n]}} & l_re[n]);
+        b_lower_im = b_lower_im | ({18{b_select[n]}} & l_im[n]);
+      end
+    end
 
     always_comb begin
       b_im = '0;
@@ -870,11 +912,11 @@ module ceq_weight_engine
           default: b_re = 18'(factor[issued.layer]);
         endcase
       end else if (issued.b_from_z) begin
-        b_re = 18'(z_re[issued.b_index]);
-        b_im = 18'(z_im[issued.b_index]);
+        b_re = b_channel_re;
+        b_im = b_channel_im;
       end else begin
-        b_re = l_re[issued.b_index];
-        b_im = l_im[issued.b_index];
+        b_re = b_lower_re;
+        b_im = b_lower_im;
       end
     end
 
