@@ -42,8 +42,11 @@ $(PART_RESULTS)/4_cts.odb: $(PART)/cts.stamp | $(PART_RESULTS)/3_place.odb
 $(PART_RESULTS)/5_1_grt.odb: $(PART)/route.stamp | $(PART_RESULTS)/4_cts.odb
 	$(ORFS_BACKEND) do-5_1_grt
 
+# Nothing else runs beside the partition's detailed route in make signoff, so it takes every core but one. It peaked
+# at 48.9 GB on 8 threads (part-route-7), so the machine needs swap beside its 48 GB.
+PART_ROUTE_CORES ?= 14
 $(PART_RESULTS)/5_3_fillcell.odb: $(PART)/route.stamp | $(PART_RESULTS)/5_1_grt.odb
-	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell
+	$(ORFS_BACKEND) NUM_CORES=$(PART_ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
 # Engineering change on the routed database, as a stage of the build: setup, hold, slew and capacitance repaired
 # against the extracted parasitics, and every net routed again (flow/eco.tcl), since this OpenROAD's detailed router
