@@ -362,3 +362,6 @@ The RTL was frozen at commit e5ef009, and the outlines above are derived from it
    * - 1d64e2d
      - the lanes' job register clears on reset
      - with one lane it only ever loaded 1, so synthesis tied it to 1 and sign-off's rtl check could not pair it or the 161 registers behind it (run record part-rtl-1)
+   * - 6ec8b19
+     - the weight engine's operand selects are registered one-hot beside the op, and its operand multiplexers select by AND-OR over them
+     - part-route-8 missed setup by 45.3 ps at the slow corner on 60 endpoints, all behind the units' operand selects, whose binary index bits drove about 500 multiplexer loads each through chains of nine buffers (run record part-route-8)
