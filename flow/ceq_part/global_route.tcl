@@ -5,6 +5,21 @@ source [file join [file dirname [info script]] .. clock_repeat.tcl]
 source [file join [file dirname [info script]] .. hold_mend.tcl]
 write_summary 5_1_grt_before_mend
 
+# A net of many loads spread over a long wire read under its slew limit here and over it once routed: on
+# part-route-7 a BUFx24 with 98 loads reached 0.372 ns at its far pins against the 0.32 ns limit, and the
+# engineering change on the routed database needed a second detailed route to split it. A fanout limit of 80, for
+# this repair only, splits such nets before the route (21 nets and 296 buffers on that database). It runs ahead of
+# the edits below, which leave the estimator's record of changed nets unsettled (EST-0104 when it ran after them).
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental
+set_max_fanout 80 [current_design]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 5
+set_max_fanout 100000 [current_design]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # The clean build's global route read 27 clock pins over 55 ps at the slow corner (worst 181.4 ps), where the tree
 # stage's placement estimate read 1: registers of a gated tree that placement drew 35 um from their leaf driver,
 # and parent nets of the clock tree stage's split buffers, whose routes were up to 175 um of wire. The same
@@ -24,18 +39,6 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
-
-# A net of many loads spread over a long wire read under its slew limit here and over it once routed: on
-# part-route-7 a BUFx24 with 98 loads reached 0.372 ns at its far pins against the 0.32 ns limit, and the
-# engineering change on the routed database needed a second detailed route to split it. A fanout limit of 80, for
-# this repair only, splits such nets before the route (21 nets and 296 buffers on that database).
-global_route -start_incremental
-set_max_fanout 80 [current_design]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 5
-set_max_fanout 100000 [current_design]
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
 
 # The memories' data pins need 50 ps of hold. They ended at +10 ps here on the stock margin and at -10.5 ps at
 # sign-off's fast corner (part-route-5, 18 endpoints, all at u_cov_ram), so detailed routing took about 20 ps from
