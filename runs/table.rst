@@ -236,6 +236,16 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - 0 router violations (2 h 17 min, 8 threads); about 38,000 routing markers and 34,342 layout-check markers at sign-off, the router's patches lost (runs/part-route-8.rst)
      - 150,912 routed again
      - 22,910 routed again
+   * - part-route-9
+     - ceq_part
+     - clean checkout with the one-hot operand selects, up to the hold repair of global route's hook (runs/part-route-9.rst)
+     - -0.2 after global route's stock repair; +8.5 after the clock tree
+     - 0.000 after global route's stock repair
+     - +10.0 after global route's stock repair; 1,403 endpoints under the margin after the hook's clock repeaters
+     - 0 at global route
+     - not routed
+     - 136,034 at synthesis, 138,477 placed
+     - 18,410.8 at synthesis (sum of the units)
    * - part-rtl-1
      - ceq_part
      - synthesis with the register arrays mapped before it, and sign-off's rtl check on its netlist

@@ -7,7 +7,9 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-6.rst): the partition as routed in part-route-5, judged with the current RTL, ends SIGNOFF OPEN with 23 checks passed, and the top, routed against part-route-5's views in top route-6, ends SIGNOFF OPEN with 26 checks passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing, power, coverage, the bench and the mutation score pass at both levels. What failed in those runs: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check (runs/part-rtl-1.rst); at the top, hold by 9.8 ps in the reorder buffer, 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels reads 70 ps of clock skew on its worst boundary path, against 50 ps. signoff/pending lists what is still open, each with its latest figure.
 
-Since then the partition was routed again from a clean checkout's placement (part-route-7, detailed route 2 h 19 min, no violation), with constants behind inverters folded into tie cells, clock repeaters and 30 ps of hold at the memories' data pins added on the global route's parasitics, and 10 ps of setup margin. Sign-off's rtl and clocks checks now pass on it, and every hold check; its setup misses by 71.2 ps on 42 operand registers of the weight engine, behind select nets whose routed wires global route's estimate did not see (+10.1 ps there), and one net of 98 loads is over the slew limit (runs/part-route-7.rst). The change on the routed database (flow/eco.tcl: repair on the extracted parasitics, then every net routed again) is therefore a stage of the partition's build now; run on part-route-7 up to its route it reaches +10.0 ps of setup, +8.2 ps of hold and no slew violation on the resizer's estimate, and its second detailed route has not run yet. At the top (runs/top-trial-7.rst), leaf clock buffers that stood 40 to 50 um from their registers move to them, the reorder buffer's entries are repaired with 15 ps more hold uncertainty at global route, where hold lost 11 to 22 ps to the extracted tree, and the reset pins are repaired against inputs 30 ps early; these were run up to global route on top route-6's placement, not yet routed. The build's engineering change has since been routed from a clean checkout (runs/part-route-8.rst): every net routed again in 2 h 17 min, setup -45.3 ps at the slow corner on 60 endpoints (from -71.2 ps), hold +8.4 ps, no pin over its slew limit, 150,912 cells. The partition's whole `signoff run` on it ended SIGNOFF FAIL with 20 checks passed: the change wrote its database after the extraction of its summary, which drops the detailed router's patches, so routing, drc and lvs failed on about 38,000 minimum-area and spacing markers and 20 missing M2 shapes; the script now writes the database first, and that route has not run again yet. `make signoff` has not yet run end to end from a clean checkout: the partition alone takes about 6 hours here with its two detailed routes of about 2 h 20 min each, and each detailed route peaks at 49 GB on 8 threads, so the build machine needs swap beside its 48 GB (on a machine without swap the kernel stopped the first detailed route after 68 minutes; with 24 GB of swap added by hand the same route, from a clean checkout of commit 6620656, finished in 2 h 39 min with a peak of 48.9 GB and no violation left, where the engineering change's route was still to run). The partition is more than five times its planned size, which is why one detailed route fills the build machine.
+Since then the partition was routed again from a clean checkout (part-route-7 and part-route-8, runs/). Sign-off's rtl and clocks checks and every hold check pass on it; setup missed by 71.2 ps as first routed and by 45.3 ps after the engineering change on the routed database (flow/eco.tcl, every net routed again in 2 h 17 min), all behind the weight engine's operand selects, whose index bits drove about 500 loads each. The partition's whole `signoff run` on part-route-8 ended SIGNOFF FAIL with 20 checks passed, since the change wrote its database after an extraction that dropped the router's patches (routing, drc and lvs failed); the script now writes the database first. The operand selects are now registered one-hot (doc/plan.rst, RTL freeze), which took the partition from 142,770 to 136,034 cells at synthesis; nets over 80 loads are split at global route; the engineering change passes a routed level with no miss on without a second route; and the partition's detailed route runs on 14 threads. A clean build with these changes (runs/part-route-9.rst) had reached the hold repair of global route when this landing was made, with setup repaired and 1,403 hold endpoints after the clock repeaters; it has not been routed. At the top (runs/top-trial-7.rst), leaf clock buffers move to their registers, the reorder buffer is repaired with 15 ps more hold uncertainty at global route, and the reset pins against inputs 30 ps early; these ran up to global route on top route-6's placement and have not been routed.
+
+`make signoff` has not yet run end to end from a clean checkout. With two detailed routes of the partition it took about 10 hours here; with one, the stage times of part-route-7 to part-route-9 add up to about 6.5 hours, which is still more than one working session of the build machine. Each partition detailed route peaked at 49 GB on 8 threads, so the machine needs swap beside its 48 GB (without swap the kernel stopped it after 68 minutes; with 24 GB of swap, added by hand, it finished in 2 h 39 min with no violation left). The partition is more than five times its planned size, which is why one detailed route fills the build machine.
 
 Targets
 -------
@@ -21,7 +23,7 @@ Targets
 | receiver quality | SINR within 2.5 dB of the ideal MMSE-IRC, unit gain within 0.5 dB, noise variance within 2 dB | met at 1 and 4 layers, with and without an interferer | `make quality` |
 | residual covariance | stored diagonal equal to 3/64 of the injected noise variance | within 4 standard errors at 1 and 4 layers, band edges included | `make quality` |
 | control outputs after reset | never unknown | none unknown | `make check-xprop` (Icarus, four-state) |
-| partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis of the frozen RTL (trial-3); 130,790 in sign-off's count, buffers and ties aside (part-route-5); 142,770 at synthesis of the current RTL and flow, 150,609 routed (part-route-7) | trial-3, `signoff run` on part-route-5, part-route-7 |
+| partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis of the frozen RTL (trial-3); 130,790 in sign-off's count, buffers and ties aside (part-route-5); 142,770 at synthesis and 150,609 routed before the one-hot selects (part-route-7); 136,034 at synthesis of the current RTL (part-route-9) | trial-3, `signoff run` on part-route-5, part-route-7, part-route-9 |
 | top cells | about 14,000 (sign-off bar 28,050) | 27,118 at synthesis, partitions aside; 25,248 in sign-off's count | top route-6 |
 | core_clk at SS, partition | placed WNS no worse than -62 ps; no negative slack after routing | +82.8 ps after detailed placement (trial-3); routed: -71.2 ps setup (42 endpoints) and hold met at every corner in sign-off's slack check (part-route-7); after the engineering change's second route -45.3 ps (60 endpoints), hold +8.4 ps, in sign-off's slack check (part-route-8) | trial-3, part-route-7, part-route-8 |
 | core_clk at SS, top | placed WNS no worse than -62 ps | +119.3 ps after placement; after routing no setup miss (+13.9 ps in the final report) and hold -9.8 ps at FF on 134 endpoints of the reorder buffer in sign-off's slack check | top route-6 |
