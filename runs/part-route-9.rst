@@ -56,17 +56,43 @@ again from the clock tree (commit 1329937).
 On the second run the hook placed 24 clock repeaters in three rounds (20, 3, 1) and mended 260 memory pins under
 30 ps of hold with 693 buffers. Its last repair then found 88 setup endpoints (-52.9 ps with the 10 ps margin),
 which resizing and one buffer repaired, and 1,403 hold endpoints, the worst -72.8 ps with the margin at
-``u_inbuf/g_entry[10].beat[158]``. The hold repair had placed 2,292 buffers and was still working at
--14.3 ps with the margin (``u_cov_accum/cov_waddr[2]``) when this record was written, 82 minutes into the stage;
-part-route-7's hook placed 270 hold buffers at the same step. The detailed route, the engineering change's check,
-finishing and the sign-off runs had not started.
+``u_inbuf/g_entry[10].beat[158]``, for which it placed 2,676 hold buffers (part-route-7's hook: 270). The stage
+took 1 h 30 min. Its summary:
+
+.. code-block:: text
+
+   worst setup slack 9.8 ps
+   worst hold slack 8.6 ps
+   core_clk arrival at 21419 registers and macros, ps
+     corner      min     mean      max   spread   port registers (count, min, max, worst off the mean)
+     slow      463.6    518.3    620.4    156.8   344, 490.0, 587.7, 69.4
+     fast      280.4    312.8    378.1     97.7   344, 296.8, 358.8, 46.0
+   clock pins 27860, worst slew 56.6 ps, 3 over 55 ps
+   pins over their slew limit 81
+   standard cells without taps and fill 147118, 22663.8 um2
+   utilization 58.6%
+
+Read on the stage's database (a script of the flow's ``run`` target, placement parasitics):
+
+- The clock spread grew from 84.9 ps before the hook to 156.8 ps. The repeaters sit on upper nets of the tree as
+  well as on leaves, and the later rounds repeated the first round's own nets: ``clknet_3_0_0_core_clk`` now runs
+  through three repeaters in a row (``clkrepeat_grt_0``, ``_21``, ``_23``) to four split buffers, and
+  ``clkrepeat_grt_6`` feeds ``clkrepeat_grt_22``. The registers below such chains are clocked later than their
+  neighbours; that fits the 1,403 hold endpoints, though their paths were not traced to these chains.
+- The 81 pins over their slew limit are the loads of one net: the fanout repair's buffer ``fanout38955``, a
+  BUFx2_ASAP7_75t_L driving 80 loads in ``u_lanes`` and ``u_return`` at 0.42 ns against 0.32 ns. The fanout repair
+  does not size the buffers it inserts, so the slew repair now runs again after it (flow/ceq_part/global_route.tcl;
+  not yet run).
+
+The detailed route started at 22:51 on 14 threads. This record was written before it ended, so the route, the
+engineering change's check, finishing and the sign-off runs are not in it.
 
 Still open
 ----------
 
-- The hold repair after the clock repeaters: 1,403 endpoints against part-route-7's few hundred, from registers in
-  ``u_inbuf`` and ``u_cov_accum`` whose clock pins the repeaters moved. Whether the repeaters or the memory mend
-  cause them is not yet read from the paths.
-- Whether the one-hot selects close setup once routed, and whether the routed partition needs the engineering
-  change's second route, waits on the detailed route.
-- The detailed route's memory on 14 threads against 8 was not measured.
+- The clock repeaters: in this run the tree's arrivals spread 72 ps more after them, and the hold repair placed
+  2,676 buffers after them. Repeating only leaf nets, or no net that a repeater already drives, are the candidates; neither
+  has been run.
+- The 81 slew misses reach the detailed route, so the engineering change will not pass this route on unchanged.
+- Whether the one-hot selects close setup once routed waits on the detailed route.
+- The detailed route's memory on 14 threads against 8 was not measured by the time of this record.

@@ -16,6 +16,9 @@ global_route -start_incremental
 set_max_fanout 80 [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 5
 set_max_fanout 100000 [current_design]
+# The fanout repair does not size its own buffers: on part-route-9 it left a BUFx2 driving 80 loads at 0.42 ns of
+# slew, so the slew repair runs once more.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 5
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
