@@ -238,13 +238,13 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - 22,910 routed again
    * - part-route-9
      - ceq_part
-     - clean checkout with the one-hot operand selects, up to the hold repair of global route's hook (runs/part-route-9.rst)
-     - -0.2 after global route's stock repair; +8.5 after the clock tree
-     - 0.000 after global route's stock repair
-     - +10.0 after global route's stock repair; 1,403 endpoints under the margin after the hook's clock repeaters
+     - clean checkout with the one-hot operand selects, through global route (runs/part-route-9.rst)
+     - +9.8 at global route; +8.5 after the clock tree
+     - 0.000 at global route
+     - +8.6 at global route, after 2,676 hold buffers
      - 0 at global route
      - not routed
-     - 136,034 at synthesis, 138,477 placed
+     - 136,034 at synthesis, 138,477 placed, 147,118 at global route
      - 18,410.8 at synthesis (sum of the units)
    * - part-rtl-1
      - ceq_part
