@@ -84,8 +84,11 @@ Read on the stage's database (a script of the flow's ``run`` target, placement p
   does not size the buffers it inserts, so the slew repair now runs again after it (flow/ceq_part/global_route.tcl;
   not yet run).
 
-The detailed route started at 22:51 on 14 threads. This record was written before it ended, so the route, the
-engineering change's check, finishing and the sign-off runs are not in it.
+The detailed route started at 22:51 on 14 threads. Its first iteration reached 50% in 35 minutes (9,506
+violations from 30% on), its process held 34 to 36 GB in memory with about 11 GB more in swap, and it was stopped
+there, since it could not end before the build machine's session did and sign-off's mutation check, which the
+landing needed, ran beside it. Part-route-8's route on 8 threads had read 8,745 violations at 30% with 46 GB, so
+14 threads took about the same memory. The engineering change's check, finishing and the sign-off runs did not run.
 
 Still open
 ----------
@@ -93,6 +96,6 @@ Still open
 - The clock repeaters: in this run the tree's arrivals spread 72 ps more after them, and the hold repair placed
   2,676 buffers after them. Repeating only leaf nets, or no net that a repeater already drives, are the candidates; neither
   has been run.
-- The 81 slew misses reach the detailed route, so the engineering change will not pass this route on unchanged.
+- The 81 slew misses went into this detailed route; the second slew repair that now follows the fanout repair has
+  not run.
 - Whether the one-hot selects close setup once routed waits on the detailed route.
-- The detailed route's memory on 14 threads against 8 was not measured by the time of this record.
