@@ -142,6 +142,7 @@ module ceq_tb;
   int last_in_cycle = 0;
   int first_dmrs_cycle [];
   int last_dmrs_cycle [];
+  int slot_cfg_epoch [];
 
   // egress state
   int out_ptr = 0;
@@ -296,6 +297,7 @@ module ceq_tb;
       $fatal(1, "case %s: %0d ingress and %0d egress beats, slots.txt gives %0d and %0d", name, ingress.size(), egress.size(), beats, outs);
     first_dmrs_cycle = new[slots.size()];
     last_dmrs_cycle = new[slots.size()];
+    slot_cfg_epoch = new[slots.size()];
     last_prb_out_cycle = new[slots.size()];
     out_cycle = new[egress.size()];
     $display("case %s: %0d slots, %0d ingress beats, %0d egress beats", name, slots.size(), beats, outs);
@@ -330,6 +332,7 @@ module ceq_tb;
     end
     if (next_slot < slots.size() && in_ptr == slot_first_beat[next_slot]) begin
       first_dmrs_cycle[next_slot] = cycle;
+      slot_cfg_epoch[next_slot] = cfg_epoch;
       if (block_empty) begin
         ready_bound = 8 + (committed.first_crb + 3) / 4;
         ready_low = 0;
@@ -763,6 +766,8 @@ module ceq_tb;
 
   // Once the last PRB of slot k has left, the figures are those of slot k while no later slot can have
   // all its weights, and otherwise those of slot k or of a later slot whose DMRS symbol has arrived.
+  // A cfg_rst_n after slot k started drops its figures, so they then read 0 or those of a later slot
+  // that started after that reset.
   task automatic check_slot_weights(int k);
     logic [31:0] latency;
     logic [31:0] span;
@@ -770,15 +775,25 @@ module ceq_tb;
     int cfg_epoch_then;
     bit later;
     epoch = core_epoch;
-    cfg_epoch_then = cfg_epoch;
     while (!(out_ptr > slot_first_out[k] + symbol_beats(k) - 12 || core_epoch != epoch))
       @(sampled);
     repeat (15) @(posedge cfg_clk);
+    cfg_epoch_then = cfg_epoch;
     read_weight_registers(latency, span);
     if (core_epoch != epoch || cfg_epoch != cfg_epoch_then)
       return;
     $display("after the last PRB of slot %0d: WEIGHT_LATENCY %0d, WEIGHT_SPAN %0d cycles over %0d PRBs", k, latency[19:0], span[19:0],
              span[27:20]);
+    if (slot_cfg_epoch[k] != cfg_epoch) begin
+      later = latency == 0 && span == 0;
+      for (int j = k + 1; j < next_slot && in_ptr >= slot_first_beat[j] + symbol_beats(j); j++)
+        if (slot_cfg_epoch[j] == cfg_epoch && weight_figures_error(j, latency, span) == "")
+          later = 1;
+      if (!later)
+        fail($sformatf("WEIGHT_LATENCY %08h and WEIGHT_SPAN %08h after the last PRB of slot %0d, which started before cfg_rst_n, are neither 0 nor those of a slot that started after it",
+                       latency, span, k));
+      return;
+    end
     if (in_ptr < slot_first_beat[k + 1] + symbol_beats(k + 1)) begin
       check_weight_figures(k, latency, span);
       return;
@@ -825,11 +840,22 @@ module ceq_tb;
       return;
     end
 
-    // register port reset while the previous slot streams in and out
+    // Each register port reset falls in the DMRS symbol of the previous slot, whose last PRB is held back
+    // until the reset, so its weights are still measured. The second reset is held until those weights are
+    // complete, so that the core's report of them waits through it.
     if (test == "cfg_reset") begin
-      while (!(out_ptr >= slot_first_out[k - 1] + 20 || in_ptr >= slot_first_beat[k]))
-        @(sampled);
-      cfg_reset_pulse();
+      if (in_ptr >= slot_first_beat[k - 1] + symbol_beats(k - 1))
+        fail($sformatf("slot %0d has its DMRS symbol before cfg_rst_n, so its weights may be complete", k - 1));
+      fork
+        begin
+          wait (!cfg_rst_n);
+          in_limit = k + 1 < slots.size() ? slot_first_beat[k] + symbol_beats(k) - 12 : -1;
+        end
+      join_none
+      if (k == 1)
+        cfg_reset_pulse();
+      else
+        cfg_reset_pulse(slot_first_out[k - 1] + symbol_beats(k - 1) - 12);
       expect_reset_values();
       cfg_read(ADDR_STATUS, value);
       if (!value[0])
@@ -955,8 +981,9 @@ module ceq_tb;
       fail($sformatf("in_ready still low %0d cfg_clk cycles after core_rst_n was released", READY_WAIT));
   endtask
 
-  // cfg_rst_n while a read is being acknowledged, with the request held through the reset
-  task automatic cfg_reset_pulse();
+  // cfg_rst_n while a read is being acknowledged, with the request held through the reset, and held
+  // until egress beat hold_beat has transferred when one is given
+  task automatic cfg_reset_pulse(int hold_beat = -1);
     int n;
     cfg_lock();
     @(posedge cfg_clk);
@@ -977,6 +1004,8 @@ module ceq_tb;
     cfg_commits_since_reset = 0;
     written = reset_settings();
     repeat (5) @(posedge cfg_clk);
+    while (out_ptr <= hold_beat)
+      @(posedge cfg_clk);
     #(cfg_period * (0.1 + 0.8 * fraction()));
     cfg_rst_n = 1;
 
@@ -1253,6 +1282,7 @@ module ceq_tb;
 
   task automatic run_cfg_reset();
     load_case("resets");
+    in_limit = slot_first_beat[0] + symbol_beats(0) - 12;
     run_case();
   endtask
 
