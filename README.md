@@ -35,7 +35,7 @@ Targets
 | skew at the partition pins | at most 50 ps against the top's boundary registers | partition pins within 21 ps (SS) and 18 ps (FF) of each other, each within 12 ps of the top registers' mean less the partition's insertion delay; this check times the top with estimated parasitics | `make check-clock-pins` on top route-6 |
 | static IR drop | at most 1.0% in the partition, 2.0% at the top | 0.55% (partition), 0.78% (top) | `signoff run` (ir) on part-route-5 and top route-6 |
 | boundary skew in flat timing | at most 50 ps between top and partition registers on boundary paths | 70 ps at SS and 54 ps at FF (a miss, signoff/pending); every loaded driver annotated, no endpoint unconstrained | `make check-flat-timing` on part-route-5 and top route-6 |
-| mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | `signoff run` on part-route-5 and top route-6, this landing's RTL |
+| mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 19 of 20 on the RTL before the one-hot operand selects; top 25 of 30 (a miss, its five survivors change no output, see signoff/pending) and 17 of 20 | `signoff run` on part-route-5 (partition), and at the top on this landing's RTL |
 
 Known weaknesses of the bench: `test=short_slots` accepts the performance figures of any later slot once the next slot's DMRS has arrived, so the order of the reports is checked only through the latency bounds; its three-slot case rests on a tuned 900-cycle ingress hold, which nothing at the pins confirms; no run starts a slot while three slots still wait for weights (the outcome that doc/interface.rst gives for it, the oldest slot's figures dropped, is not exercised); and one-layer PRBs reach partitions 1 to 3 only in that run's fifth slot. No run makes the weight engine wait on the lanes before it writes a new slot's weights (doc/plan.rst), since a new slot's DMRS always queues behind the old slot's data, so that interlock is never exercised.
 
