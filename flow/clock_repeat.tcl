@@ -5,9 +5,20 @@
 # placement parasitics estimated again after each round if ESTIMATE is 1 (at the clock tree stage; an engineering
 # change on extracted parasitics gives 0 and one round). Repeaters are named PREFIX_N, with the first N whose name is
 # free; PREFIX is clkrepeat by default, or clkrepeat_eco when ESTIMATE is 0.
+#
+# With LEAVES_ONLY 1, a net is repeated only where every pin over TARGET is a register's or a memory's, and never a
+# net that a repeater of PREFIX drives. On part-route-9's global route, repeaters went on upper tree nets, whose slow
+# pins were tree buffers' inputs, and then on the nets of those repeaters in the next rounds (clknet_3_0_0_core_clk,
+# clkrepeat_grt_0, clkrepeat_grt_21, clkrepeat_grt_23): each added a buffer's delay to a whole subtree, and the clock
+# spread went from 84.9 to 156.8 ps. There, a tree net whose slow pins are buffers', inverters' or clock gates' has
+# its driver made one size larger, if it is a BUFx12 of the tree, which keeps the depth of every branch.
 source [file join [file dirname [info script]] stage_figures.tcl]
 
-proc repeat_far_clock_pins {target master_name rounds estimate {prefix ""}} {
+proc clock_tree_inner_pin {iterm} {
+  return [regexp {^(BUF|INV|ICG|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]
+}
+
+proc repeat_far_clock_pins {target master_name rounds estimate {prefix ""} {leaves_only 0}} {
   set index 0
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -15,6 +26,9 @@ proc repeat_far_clock_pins {target master_name rounds estimate {prefix ""}} {
     utl::error FLW 915 "No master $master_name."
   }
   set repeaters 0
+  set resized 0
+  set skipped 0
+  set larger [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
   for {set round 0} {$round < $rounds} {incr round} {
     set far {}
     foreach net [$block getNets] {
@@ -35,9 +49,38 @@ proc repeat_far_clock_pins {target master_name rounds estimate {prefix ""}} {
     if {![llength $far]} {
       break
     }
+    if {$prefix eq ""} {
+      set prefix [expr {$estimate ? "clkrepeat" : "clkrepeat_eco"}]
+    }
+    set done 0
     foreach item $far {
       lassign $item net pins
       set driver [$net getFirstOutput]
+      if {$leaves_only} {
+        if {$driver ne "NULL" && [string match "${prefix}_*" [[$driver getInst] getName]]} {
+          puts "clock repeat: [$net getName] is driven by a repeater; left as it is"
+          incr skipped
+          continue
+        }
+        set inner 0
+        foreach iterm $pins {
+          if {[clock_tree_inner_pin $iterm]} {
+            set inner 1
+          }
+        }
+        if {$inner} {
+          if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
+            [$driver getInst] swapMaster $larger
+            puts "clock repeat: [$net getName] feeds the tree; driver [[$driver getInst] getName] made BUFx16f"
+            incr resized
+            incr done
+          } else {
+            puts "clock repeat: [$net getName] feeds the tree and its driver is no BUFx12; left as it is"
+            incr skipped
+          }
+          continue
+        }
+      }
       if {$driver ne "NULL"} {
         lassign [$driver getAvgXY] found driver_x driver_y
       } else {
@@ -54,9 +97,6 @@ proc repeat_far_clock_pins {target master_name rounds estimate {prefix ""}} {
       }
       set x [expr {($driver_x + $x / [llength $pins]) / 2}]
       set y [expr {($driver_y + $y / [llength $pins]) / 2}]
-      if {$prefix eq ""} {
-        set prefix [expr {$estimate ? "clkrepeat" : "clkrepeat_eco"}]
-      }
       while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_${index}_net] ne "NULL"} {
         incr index
       }
@@ -73,11 +113,15 @@ proc repeat_far_clock_pins {target master_name rounds estimate {prefix ""}} {
       $repeater setLocation [expr {int($x)}] [expr {int($y)}]
       $repeater setPlacementStatus PLACED
       incr repeaters
+      incr done
+    }
+    if {!$done} {
+      break
     }
     if {$estimate} {
       estimate_parasitics -placement
     }
   }
-  puts "clock repeat: $repeaters repeaters"
-  return $repeaters
+  puts "clock repeat: $repeaters repeaters, $resized drivers made larger, $skipped nets left as they were"
+  return [expr {$repeaters + $resized}]
 }

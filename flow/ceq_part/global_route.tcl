@@ -28,10 +28,12 @@ estimate_parasitics -global_routing
 # and parent nets of the clock tree stage's split buffers, whose routes were up to 175 um of wire. The same
 # registers (g_channel[N].value_re[13]) were the clock slew misses of part-route-5 at sign-off (153.7 ps against
 # 60 ps at the typical corner). A repeater midway to the far pins halves such a wire; each round is routed and
-# estimated again. 45 ps at the slow corner leaves room for the detailed route's wires.
+# estimated again. 45 ps at the slow corner leaves room for the detailed route's wires. Only leaf nets get a
+# repeater, and never one that a repeater drives; a tree net's driver is made larger instead (see clock_repeat.tcl:
+# on part-route-9, repeaters on upper tree nets and on each other's nets took the clock spread from 84.9 to 156.8 ps).
 proc repeat_round {round} {
   global_route -start_incremental
-  set placed [repeat_far_clock_pins 45.0 BUFx12_ASAP7_75t_L 1 0 clkrepeat_grt]
+  set placed [repeat_far_clock_pins 45.0 BUFx12_ASAP7_75t_L 1 0 clkrepeat_grt 1]
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
