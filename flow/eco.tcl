@@ -1,24 +1,40 @@
 # Engineering change on a routed level, the last stage before finishing, run by the flow's 'run' target with
-# RUN_SCRIPT. It reads ECO_INPUT (the routed database with its fill cells, a file in RESULTS_DIR) with ECO_SDC, and
-# writes ECO_OUTPUT.odb and ECO_OUTPUT.sdc:
-# - the parasitics are extracted and read for each corner, as sign-off reads them;
-# - clock pins over ECO_CLOCK_SLEW (ps) get a repeater midway to their driver (flow/clock_repeat.tcl);
-# - setup and hold misses are repaired with ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), and pins over their slew, capacitance or
-#   fanout limit are repaired; hold misses that the repair leaves get buffers of their own (flow/hold_mend.tcl);
-# - every signal net loses its wires and is routed again from a fresh global route: the detailed router of this
-#   OpenROAD routes every net that has a guide, over any wires left in place, so a change that kept the other
-#   nets' wires gave 2.0 million violations at 30% of the first iteration on part-route-5. The stage therefore
-#   costs as much as the detailed route itself (at the partition it is a stage of the build, flow/ceq_part/backend.mk;
-#   at the top it stands apart);
-# - filler cells go back, and the result is extracted again for the summary, REPORTS_DIR/ECO_STEM_summary.rpt.
-# A level that needs none of these repairs is passed on unchanged.
+# RUN_SCRIPT, in two sessions. It reads ECO_INPUT (the routed database with its fill cells, a file in RESULTS_DIR)
+# with ECO_SDC, and writes ECO_OUTPUT.odb and ECO_OUTPUT.sdc.
+# - ECO_PHASE=measure: the parasitics are extracted and written (RESULTS_DIR/ECO_STEM_before.spef), and the summary
+#   REPORTS_DIR/ECO_STEM_before_summary.rpt is written. A level with no setup, hold, slew or capacitance miss at any
+#   corner and no clock pin over ECO_CLOCK_SLEW is passed on unchanged (the input is copied to the output);
+# - ECO_PHASE=change, unless the first session passed the level on: the database is read again, since extraction
+#   drops the detailed router's patches (the metal that meets the minimum-area rule and the like) from the database
+#   in memory, and a database written after it left 24,126 minimum-area and 12,000 corner-spacing markers in
+#   sign-off's routing check of part-route-8. The first session's parasitics are read for each corner; then
+#   - clock pins over ECO_CLOCK_SLEW (ps) get a repeater midway to their driver (flow/clock_repeat.tcl);
+#   - setup and hold misses are repaired with ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), and pins over their slew,
+#     capacitance or fanout limit are repaired; hold misses that the repair leaves get buffers of their own
+#     (flow/hold_mend.tcl);
+#   - the nets of every cell that the change added, moved, resized or removed lose their wires, and global and
+#     detailed routing run incrementally in the same session, so that the other nets keep their wires. On the flow's
+#     small example design, 39 hold buffers (134 cells changed, 153 nets' wires destroyed) routed with no violation
+#     in 93 s, and 234 of the 288 untouched nets came out with the same wires. With ECO_REROUTE=all every signal net
+#     loses its wires instead and the whole level is routed again (as long as the first detailed route);
+#   - filler cells go back, the database is written, and the result is extracted again for the summary,
+#     REPORTS_DIR/ECO_STEM_summary.rpt.
 # The summary procedure comes from ECO_SUMMARY_TCL.
 source $::env(SCRIPTS_DIR)/load.tcl
-foreach name {ECO_INPUT ECO_SDC ECO_OUTPUT ECO_STEM ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW ECO_MAX_FANOUT
-    ECO_SUMMARY_TCL} {
+foreach name {ECO_PHASE ECO_INPUT ECO_SDC ECO_OUTPUT ECO_STEM ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW
+    ECO_MAX_FANOUT ECO_SUMMARY_TCL} {
   if {![info exists ::env($name)]} {
     utl::error FLW 920 "The engineering change needs $name."
   }
+}
+if {[lsearch {measure change} $::env(ECO_PHASE)] < 0} {
+  utl::error FLW 922 "ECO_PHASE is measure or change, not $::env(ECO_PHASE)."
+}
+set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+set passed_mark $output.passed
+if {$::env(ECO_PHASE) eq "change" && [file exists $passed_mark]} {
+  puts "engineering change: the level was passed on unchanged by the measuring session"
+  exit
 }
 load_design $::env(ECO_INPUT) $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -46,41 +62,77 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
-extract_and_read $::env(ECO_STEM)_before
-write_summary $::env(ECO_STEM)_before
+# every placed cell but the fillers: name -> the names of its signal nets
+proc net_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
+    dict set snapshot [$inst getName] $names
+  }
+  return $snapshot
+}
 
-# A routed level with no setup, hold, slew or capacitance miss at any corner, and no clock pin over ECO_CLOCK_SLEW,
-# is passed on as it is, so that the route is not run twice. The input file is copied, since the extraction has
-# dropped the router's patches from the loaded database.
-source [file join [file dirname [info script]] stage_figures.tcl]
-set far_clock_pins 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    foreach {iterm slew} [clock_pin_slews $net] {
-      if {$slew > $::env(ECO_CLOCK_SLEW)} {
-        incr far_clock_pins
+if {$::env(ECO_PHASE) eq "measure"} {
+  file delete -force $output.odb $output.sdc $passed_mark
+  extract_and_read $::env(ECO_STEM)_before
+  write_summary $::env(ECO_STEM)_before
+
+  # A routed level with no setup, hold, slew or capacitance miss at any corner, and no clock pin over ECO_CLOCK_SLEW,
+  # is passed on as it is, so that the route is not run twice. The input file is copied, since the extraction has
+  # dropped the router's patches from the loaded database.
+  source [file join [file dirname [info script]] stage_figures.tcl]
+  set far_clock_pins 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      foreach {iterm slew} [clock_pin_slews $net] {
+        if {$slew > $::env(ECO_CLOCK_SLEW)} {
+          incr far_clock_pins
+        }
       }
     }
   }
-}
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "engineering change: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $electrical slew and\
-capacitance violations, $far_clock_pins clock pins over $::env(ECO_CLOCK_SLEW) ps"
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $far_clock_pins == 0} {
-  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-  orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
-  file copy -force $::env(REPORTS_DIR)/$::env(ECO_STEM)_before_summary.rpt \
-    $::env(REPORTS_DIR)/$::env(ECO_STEM)_summary.rpt
-  set out [open $::env(REPORTS_DIR)/$::env(ECO_STEM)_summary.rpt a]
-  puts $out "\nengineering change: nothing to repair, the routed database is passed on unchanged"
-  close $out
-  puts "engineering change: nothing to repair, the routed database is passed on unchanged"
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "engineering change: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $electrical slew and\
+  capacitance violations, $far_clock_pins clock pins over $::env(ECO_CLOCK_SLEW) ps"
+  if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $far_clock_pins == 0} {
+    file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+    orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+    file copy -force $::env(REPORTS_DIR)/$::env(ECO_STEM)_before_summary.rpt \
+      $::env(REPORTS_DIR)/$::env(ECO_STEM)_summary.rpt
+    set out [open $::env(REPORTS_DIR)/$::env(ECO_STEM)_summary.rpt a]
+    puts $out "\nengineering change: nothing to repair, the routed database is passed on unchanged"
+    close $out
+    puts "engineering change: nothing to repair, the routed database is passed on unchanged"
+    close [open $passed_mark w]
+    exit
+  }
+  puts "engineering change: repairs are needed; the changing session follows"
   exit
 }
 
+# the changing session: the measuring session's parasitics
+set spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_before.spef
+if {![file exists $spef]} {
+  utl::error FLW 923 "No $spef: the measuring session (ECO_PHASE=measure) runs first."
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+source [file join [file dirname [info script]] stage_figures.tcl]
+
 set before [placement_snapshot]
+set before_nets [net_snapshot]
 
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
@@ -107,24 +159,45 @@ if {[env_var_exists_and_non_empty DETAIL_PLACEMENT_ARGS]} {
 }
 check_placement -verbose
 
-# the cells that the change added, moved, resized or removed, for the record
+# the cells that the change added, moved, resized or removed, and the signal nets that they are or were on
 set changed_cells 0
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
     incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+    if {[dict exists $before_nets $name]} {
+      foreach net_name [dict get $before_nets $name] {
+        dict set touched $net_name 1
+      }
+    }
   }
 }
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} {
     incr changed_cells
+    foreach net_name [dict get $before_nets $name] {
+      dict set touched $net_name 1
+    }
   }
 }
-# every signal net loses its wires
+set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
 set wires 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
+    continue
+  }
+  if {!$reroute_all && ![dict exists $touched [$net getName]]} {
     continue
   }
   set wire [$net getWire]
@@ -133,7 +206,8 @@ foreach net [$block getNets] {
     incr wires
   }
 }
-puts "engineering change: $changed_cells cells added, moved, resized or removed; $wires nets to be routed again"
+puts "engineering change: $changed_cells cells added, moved, resized or removed; [dict size $touched] nets touched,\
+  $wires nets' wires destroyed[expr {$reroute_all ? " (every signal net)" : ""}]"
 
 log_cmd global_route -end_incremental
 
@@ -160,6 +234,6 @@ orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
 extract_and_read $::env(ECO_STEM)
 write_summary $::env(ECO_STEM)
 set out [open $::env(REPORTS_DIR)/$::env(ECO_STEM)_summary.rpt a]
-puts $out "\nengineering change: $changed_cells cells added, moved, resized or removed, $wires nets routed again,\
-$violations routing violations left"
+puts $out "\nengineering change: $changed_cells cells added, moved, resized or removed, $wires nets' wires destroyed\
+and routed again[expr {$reroute_all ? " (every signal net)" : " (the nets of those cells)"}], $violations routing violations left"
 close $out

@@ -48,14 +48,19 @@ PART_ROUTE_CORES ?= 14
 $(PART_RESULTS)/5_3_fillcell.odb: $(PART)/route.stamp | $(PART_RESULTS)/5_1_grt.odb
 	$(ORFS_BACKEND) NUM_CORES=$(PART_ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
-# Engineering change on the routed database, as a stage of the build: setup, hold, slew and capacitance repaired
-# against the extracted parasitics, and every net routed again (flow/eco.tcl), since this OpenROAD's detailed router
-# routes every net anew. It writes 5_route.odb and 5_route.sdc, which finishing reads; a routed partition with no
-# setup, hold, slew or capacitance miss and no clock pin over ECO_CLOCK_SLEW is passed on unchanged, without the second route. Part-route-7 read +10.1 ps of
-# setup at global route and -71.2 ps once routed and extracted (42 endpoints behind the operand selects of the
-# weight engine's units), with 33 pins over their slew limit, so global route's estimate alone does not close it.
+# Engineering change on the routed database, as a stage of the build (flow/eco.tcl): the first session extracts and
+# measures, and passes a routed partition with no setup, hold, slew or capacitance miss and no clock pin over
+# ECO_CLOCK_SLEW on unchanged; otherwise the second repairs setup, hold, slew and capacitance against the extracted
+# parasitics and routes the nets of the cells it changed again, keeping the other nets' wires. Should that
+# incremental route stop with an error, the change runs once more with every net routed again (ECO_REROUTE=all, as
+# long as the first detailed route). It writes 5_route.odb and 5_route.sdc, which finishing reads. Part-route-7 read
+# +10.1 ps of setup at global route and -71.2 ps once routed and extracted (42 endpoints behind the operand selects
+# of the weight engine's units), with 33 pins over their slew limit, so global route's estimate alone does not close it.
 $(PART_RESULTS)/5_route.odb: $(PART)/eco.stamp | $(PART_RESULTS)/5_3_fillcell.odb
-	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(PART_ECO_ARGS)
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_measure ECO_PHASE=measure $(PART_ECO_ARGS)
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PHASE=change $(PART_ECO_ARGS) || \
+		$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_all ECO_PHASE=change \
+			ECO_REROUTE=all $(PART_ECO_ARGS)
 	test -s $@ && test -s $(PART_RESULTS)/5_route.sdc
 
 eco-part: $(PART_RESULTS)/5_route.odb

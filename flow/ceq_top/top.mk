@@ -49,8 +49,11 @@ $(TOP_HOME)/route.stamp: FORCE | $(TOP_HOME)/cts.stamp
 	@echo | flow/stamp.sh $@ $(TOP_HOME)/cts.stamp flow/ceq_top/global_route_prepare.tcl flow/ceq_top/global_route.tcl \
 		flow/ceq_top/summary.tcl flow/stage_figures.tcl
 
-# The engineering change on the routed top, apart from the build as for the partition (flow/eco.tcl)
-TOP_ECO_ARGS = ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUTPUT=5_4_eco ECO_STEM=5_4_eco ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 \
+# The engineering change on the routed top, a stage of the build as for the partition (flow/eco.tcl). Top route-6
+# ended with hold misses of up to 9.8 ps at sign-off's fast corner between the reorder buffer's gated branches,
+# which global route's estimate had left 10 ps or more inside their hold; the change repairs them on the extracted
+# parasitics and routes only the nets that it touches.
+TOP_ECO_ARGS = ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_route ECO_STEM=5_4_eco ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 \
 	ECO_CLOCK_SLEW=50 ECO_MAX_FANOUT=80 ECO_SUMMARY_TCL=$(CURDIR)/flow/ceq_top/summary.tcl
 
 $(TOP_HOME)/eco.stamp: FORCE | $(TOP_HOME)/route.stamp
@@ -58,7 +61,7 @@ $(TOP_HOME)/eco.stamp: FORCE | $(TOP_HOME)/route.stamp
 		flow/stage_figures.tcl flow/ceq_top/summary.tcl
 
 # the threshold-voltage swap on the routed top, apart from the build as for the partition (flow/vt_swap.tcl)
-TOP_SWAP_ARGS = SWAP_INPUT=5_3_fillcell.odb SWAP_SDC=5_route.sdc SWAP_OUTPUT=5_5_swap SWAP_MARGIN=2 SWAP_SETUP_KEEP=10 \
+TOP_SWAP_ARGS = SWAP_INPUT=5_3_fillcell.odb SWAP_SDC=5_1_grt.sdc SWAP_OUTPUT=5_5_swap SWAP_MARGIN=2 SWAP_SETUP_KEEP=10 \
 	SWAP_SUMMARY_TCL=$(CURDIR)/flow/ceq_top/summary.tcl
 
 $(TOP_HOME)/swap.stamp: FORCE | $(TOP_HOME)/route.stamp
@@ -66,8 +69,8 @@ $(TOP_HOME)/swap.stamp: FORCE | $(TOP_HOME)/route.stamp
 		flow/ceq_top/summary.tcl
 
 # the top's GDS holds the partition's, so it follows that layout's content too
-$(TOP_HOME)/final.stamp: FORCE | $(TOP_HOME)/route.stamp $(PART_RESULTS)/6_final.gds
-	@echo | flow/stamp.sh $@ $(TOP_HOME)/route.stamp flow/ceq_top/final_report.tcl $(PART_RESULTS)/6_final.gds
+$(TOP_HOME)/final.stamp: FORCE | $(TOP_HOME)/eco.stamp $(PART_RESULTS)/6_final.gds
+	@echo | flow/stamp.sh $@ $(TOP_HOME)/eco.stamp flow/ceq_top/final_report.tcl $(PART_RESULTS)/6_final.gds
 
 # the partition's abstract from its placement, one session a corner
 $(PART_PLACE_VIEWS)/ceq_part.lef: $(PART_RESULTS)/3_place.odb flow/ceq_top/partition_views.tcl
@@ -125,14 +128,19 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_HOME)/cts.stamp $(TOP_VIEWS)/clocked/ceq_part_sl
 		$(TOP_VIEWS)/clocked/ceq_part_fast.lib | $(TOP_RESULTS)/3_place.odb
 	$(ORFS_TOP_CLOCKED) do-cts
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_HOME)/route.stamp | $(TOP_RESULTS)/4_cts.odb
-	$(ORFS_TOP_CLOCKED) do-route
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_HOME)/route.stamp | $(TOP_RESULTS)/4_cts.odb
+	$(ORFS_TOP_CLOCKED) do-5_1_grt do-5_2_route do-5_3_fillcell
 
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_HOME)/eco.stamp | $(TOP_RESULTS)/5_route.odb
-	$(ORFS_TOP_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS)
-	test -s $@
+# the change writes 5_route.odb and 5_route.sdc, which finishing reads; see the partition's for the fallback
+$(TOP_RESULTS)/5_route.odb: $(TOP_HOME)/eco.stamp | $(TOP_RESULTS)/5_3_fillcell.odb
+	$(ORFS_TOP_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_measure ECO_PHASE=measure \
+		$(TOP_ECO_ARGS)
+	$(ORFS_TOP_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PHASE=change $(TOP_ECO_ARGS) || \
+		$(ORFS_TOP_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_all ECO_PHASE=change \
+			ECO_REROUTE=all $(TOP_ECO_ARGS)
+	test -s $@ && test -s $(TOP_RESULTS)/5_route.sdc
 
-$(TOP_RESULTS)/5_5_swap.odb: $(TOP_HOME)/swap.stamp | $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_5_swap.odb: $(TOP_HOME)/swap.stamp | $(TOP_RESULTS)/5_3_fillcell.odb
 	$(ORFS_TOP_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_swap $(TOP_SWAP_ARGS)
 	test -s $@
 
@@ -151,12 +159,12 @@ place-top: $(TOP_RESULTS)/3_place.odb
 cts-top: $(TOP_RESULTS)/4_cts.odb
 	@cat $(TOP_REPORTS)/4_cts_clock.rpt
 
-route-top: $(TOP_RESULTS)/5_route.odb
+route-top: $(TOP_RESULTS)/5_3_fillcell.odb
 
 swap-top: $(TOP_RESULTS)/5_5_swap.odb
 	@cat $(TOP_REPORTS)/5_5_swap_before_summary.rpt $(TOP_REPORTS)/5_5_swap_summary.rpt
 
-eco-top: $(TOP_RESULTS)/5_4_eco.odb
+eco-top: $(TOP_RESULTS)/5_route.odb
 	@cat $(TOP_REPORTS)/5_4_eco_before_summary.rpt $(TOP_REPORTS)/5_4_eco_summary.rpt
 
 final-top: $(TOP_RESULTS)/6_final.gds
