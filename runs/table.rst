@@ -246,6 +246,16 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not routed
      - 136,034 at synthesis, 138,477 placed, 147,118 at global route
      - 18,410.8 at synthesis (sum of the units)
+   * - part-route-10
+     - ceq_part
+     - part-route-9's clock tree; clock repeaters on leaves only, a second slew repair (runs/part-route-10.rst)
+     - +5.2 at global route
+     - 0.000 at global route
+     - +10.0 at global route, after 820 memory-pin and 124 other hold buffers
+     - 0 at global route
+     - not routed yet
+     - 144,563 at global route
+     - 22,476.6 at global route (standard cells)
    * - part-rtl-1
      - ceq_part
      - synthesis with the register arrays mapped before it, and sign-off's rtl check on its netlist
