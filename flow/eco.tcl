@@ -8,7 +8,8 @@
 #   drops the detailed router's patches (the metal that meets the minimum-area rule and the like) from the database
 #   in memory, and a database written after it left 24,126 minimum-area and 12,000 corner-spacing markers in
 #   sign-off's routing check of part-route-8. The first session's parasitics are read for each corner; then
-#   - clock pins over ECO_CLOCK_SLEW (ps) get a repeater midway to their driver (flow/clock_repeat.tcl);
+#   - register and memory clock pins over ECO_CLOCK_SLEW (ps) get a repeater midway to their driver, and a tree
+#     net with such pins a larger driver (flow/clock_repeat.tcl, leaf nets only);
 #   - setup and hold misses are repaired with ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), and pins over their slew,
 #     capacitance or fanout limit are repaired; hold misses that the repair leaves get buffers of their own
 #     (flow/hold_mend.tcl);
@@ -137,7 +138,8 @@ set before_nets [net_snapshot]
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
 source [file join [file dirname [info script]] clock_repeat.tcl]
-repeat_far_clock_pins $::env(ECO_CLOCK_SLEW) BUFx12_ASAP7_75t_L 1 0
+# leaf nets only, as at the partition's global route: a repeater on an upper tree net delays a whole subtree
+repeat_far_clock_pins $::env(ECO_CLOCK_SLEW) BUFx12_ASAP7_75t_L 1 0 "" 1
 # The resizer judges a net's slew by its own estimate of the wire, and on part-route-7 it found nothing to do on a
 # BUFx24 net of 98 loads whose far pins read 0.372 ns against the 0.32 ns limit once extracted (about 120 um of
 # wire on the lower layers). A fanout limit of ECO_MAX_FANOUT, for this repair only, splits such nets: on that
