@@ -51,4 +51,49 @@ over its slew limit. The one clock pin over 55 ps (64.7 ps at the slow corner) w
 Detailed route
 --------------
 
-Started at 02:26 on 14 threads.
+The detailed route ran on 14 threads. Figures from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - elapsed
+     - processor time
+     - violations after it
+     - memory
+   * - 0
+     - 1 h 14 min
+     - 14 h 14 min
+     - 45,798
+     - peak 47.0 GB
+   * - 1
+     - 1 h 35 min
+     - 20 h 20 min
+     - 7,629
+     - peak 47.8 GB, 3.6 to 4.6 GB more in swap
+   * - 2
+     - 1 h 13 min
+     - 15 h 35 min
+     - 5,727
+     - 42.8 to 46.9 GB
+   * - 3
+     - 10% after 6 min
+     -
+     -
+     - 46.4 GB
+
+Each iteration kept 11 to 13 of the 14 threads busy on average, with the process at the machine's memory and
+paging. Part-route-7's whole detailed route on 8 threads took 2 h 19 min, so the partition's route is back on 8
+threads (flow/ceq_part/backend.mk). Iteration 0's violations were about as many as part-route-7's at the same points
+(25,449 at 80% against 23,560).
+
+The route was stopped in iteration 3, after 4 h 9 min of iterations, so that the landing stayed inside the build machine's session: its
+database was not written, and the engineering change, finishing and the sign-off runs did not run. The next build
+goes on from this run's global route, whose database is kept.
+
+Still open
+----------
+
+- The one clock pin over 55 ps at global route (64.7 ps at the slow corner) was not traced.
+- Whether the one-hot selects close setup once routed still waits on a detailed route.
+- The engineering change's incremental route (flow/eco.tcl) has run on the flow's small example design only.

@@ -253,7 +253,7 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - 0.000 at global route
      - +10.0 at global route, after 820 memory-pin and 124 other hold buffers
      - 0 at global route
-     - not routed yet
+     - not routed: the detailed route on 14 threads was stopped in its fourth iteration (5,727 violations after the third)
      - 144,563 at global route
      - 22,476.6 at global route (standard cells)
    * - part-rtl-1

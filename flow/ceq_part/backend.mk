@@ -44,8 +44,8 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART)/route.stamp | $(PART_RESULTS)/4_cts.odb
 
 # The partition's detailed route peaked at 48.9 GB on 8 threads (part-route-7, 2 h 19 min), so the machine needs
 # swap beside its 48 GB. On 14 threads (part-route-10) it held up to 47.8 GB with about 5 GB more in swap, and its
-# first two iterations alone took 1 h 14 min and 1 h 35 min (14.2 and 6.1 hours of processor time), where
-# part-route-7's whole route on 8 threads took 2 h 19 min, so it runs on 8.
+# first three iterations alone took 1 h 14 min, 1 h 35 min and 1 h 13 min (14, 20 and 16 hours of processor
+# time), where part-route-7's whole route on 8 threads took 2 h 19 min, so it runs on 8.
 PART_ROUTE_CORES ?= 8
 $(PART_RESULTS)/5_3_fillcell.odb: $(PART)/route.stamp | $(PART_RESULTS)/5_1_grt.odb
 	$(ORFS_BACKEND) NUM_CORES=$(PART_ROUTE_CORES) do-5_2_route do-5_3_fillcell
