@@ -84,11 +84,11 @@ The detailed route ran on 14 threads. Figures from its log:
 
 Each iteration kept 11 to 13 of the 14 threads busy on average, with the process at the machine's memory and
 paging. Part-route-7's whole detailed route on 8 threads took 2 h 19 min, so the partition's route is back on 8
-threads (flow/ceq_part/backend.mk). Iteration 0's violations were about as many as part-route-7's at the same points
-(25,449 at 80% against 23,560).
+threads (flow/ceq_part/backend.mk). Iteration 0 read 25,449 violations at 80%, about as many as the first iteration
+of part-route-7's full reroute (23,560 at 80%).
 
-The route was stopped in iteration 3, after 4 h 9 min of iterations, so that the landing stayed inside the build machine's session: its
-database was not written, and the engineering change, finishing and the sign-off runs did not run. The next build
+The route was stopped in iteration 3, after 4 h 9 min of iterations, so that the landing stayed inside the build
+machine's session: its database was not written, and the engineering change, finishing and the sign-off runs did not run. The next build
 goes on from this run's global route, whose database is kept.
 
 Still open
