@@ -43,10 +43,11 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART)/route.stamp | $(PART_RESULTS)/4_cts.odb
 	$(ORFS_BACKEND) do-5_1_grt
 
 # The partition's detailed route peaked at 48.9 GB on 8 threads (part-route-7, 2 h 19 min), so the machine needs
-# swap beside its 48 GB. On 14 threads (part-route-10) it held up to 47.8 GB with about 5 GB more in swap, and its
-# first three iterations alone took 1 h 14 min, 1 h 35 min and 1 h 13 min (14, 20 and 16 hours of processor
-# time), where part-route-7's whole route on 8 threads took 2 h 19 min, so it runs on 8.
-PART_ROUTE_CORES ?= 8
+# swap beside its 48 GB. The same global route database, routed on 14 threads (part-route-10) and on 8 (part-route-11)
+# on this build machine, gave the same violations (45,798 and 7,629 after the first two iterations), in 1 h 14 min and
+# 1 h 35 min on 14 threads against 1 h 36 min and 2 h 37 min on 8, at about 47 GB either way (14 threads paged about
+# 5 GB more into swap), so it runs on 14.
+PART_ROUTE_CORES ?= 14
 $(PART_RESULTS)/5_3_fillcell.odb: $(PART)/route.stamp | $(PART_RESULTS)/5_1_grt.odb
 	$(ORFS_BACKEND) NUM_CORES=$(PART_ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
