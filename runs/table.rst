@@ -256,6 +256,16 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not routed: the detailed route on 14 threads was stopped in its fourth iteration (5,727 violations after the third)
      - 144,563 at global route
      - 22,476.6 at global route (standard cells)
+   * - part-route-11
+     - ceq_part
+     - part-route-10's global route routed on 8 threads; then global route with M2 at 0.65 and M3 at 0.5 (runs/part-route-11.rst)
+     - not recorded: global route stopped in its last timing repair
+     - not recorded
+     - not recorded
+     - 0 at global route (M2 62.5%, M3 58.8% of derated tracks)
+     - not routed: the detailed route on 8 threads was stopped at the start of its third iteration (7,629 violations after the second)
+     - not recorded
+     - not recorded
    * - part-rtl-1
      - ceq_part
      - synthesis with the register arrays mapped before it, and sign-off's rtl check on its netlist
