@@ -160,4 +160,21 @@ module ceq_cfg_xfer
       report <= status_held;
   end
 
+  // held data must be unchanged for a receiving cycle before it is taken,
+  // since the crossing is bounded to one core_clk period and has no hold check
+  copy_t     copy_before;
+  status_t   status_before;
+
+  always_ff @(posedge core_clk) begin
+    copy_before <= copy_held;
+    if (core_rst_n && copy_take)
+      assert (copy_held == copy_before);
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    status_before <= status_held;
+    if (cfg_rst_n && status_take)
+      assert (status_held == status_before);
+  end
+
 endmodule
