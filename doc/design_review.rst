@@ -25,7 +25,7 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - R3
      - Configuration crossing by a bare toggle: after an odd number of writes a ``core_rst_n`` pulse reloads the registers, after an even number it leaves the core on defaults; no single outcome can be specified.
      - serious
-     - four-phase request and acknowledge with both ends reset to idle; the core requests a full copy of the committed settings when its reset ends; a ``cfg_rst_n`` pulse sends the reset values as a commit
+     - four-phase request and acknowledge; the receivers and the settings sender reset to idle, and the status sender completes a transfer in flight through a ``core_rst_n``; the core requests a full copy of the committed settings when its reset ends; a ``cfg_rst_n`` pulse sends the reset values as a commit
      - bench runs ``test=core_reset`` and ``test=cfg_reset``
    * - R4
      - ``in_ready`` cannot follow buffer room through about 6 registered cycles, so about 6 beats are accepted after a one-PRB buffer fills and DMRS beats sent to two partitions are lost.

@@ -293,6 +293,8 @@ The clocks are asynchronous. Each has its own active-low reset, asserted asynchr
 
 The settings cross from ``cfg_clk`` to ``core_clk`` as held data, loaded by a four-phase request and acknowledge whose two signals cross through two-stage synchronizers (``ceq_sync``). The status returns the same way. These are the only crossings.
 
+Held data stays unchanged from its launch until the receiver has taken it. A ``cfg_rst_n`` drops the settings request, which the core sees fall within 3 ``core_clk`` cycles, long before the reset ends and a new copy changes the held settings. A ``core_rst_n`` pulse of 4 ``core_clk`` cycles is shorter than the delay of the status receiver's synchronizer, so the status sender completes a transfer in flight through the reset instead of dropping it. The register port lets a status report act on ``STATUS`` only when the report was taken after the handshake of the last settings copy ended. The core starts no report during that handshake and forces one when it ends, so every copy is answered by a report that describes the core after the copy arrived.
+
 .. list-table::
    :header-rows: 1
 

@@ -35,7 +35,7 @@ module ceq_cfg_xfer
   logic      status_ack;
   logic      status_ack_sync;
   logic      status_armed;
-  logic      status_first;
+  logic      status_force;
   logic      status_launch;
   logic      status_take;
   status_t   status_held;
@@ -115,18 +115,29 @@ module ceq_cfg_xfer
   end
 
   // status sender, core_clk
-  assign status_launch = !status_req && !status_ack_sync && (status_first || status != status_held);
+  // a core reset does not cut a transfer short, because a 4-cycle pulse ends
+  // before the receiver's synchronizer has settled, and a new launch would
+  // change the held word while it may be taken. The request has no reset: at
+  // power-up the receiver, unarmed by its own reset, acknowledges and drops it.
+  // No report starts while a settings copy is being acknowledged, and one is
+  // forced when that handshake ends, so the register port can tell a report
+  // that follows its copy from one that crossed before it.
+  assign status_launch = core_rst_n && !status_req && !status_ack_sync && !copy_ack && (status_force || status != status_held);
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      status_req <= 1'b0;
-      status_first <= 1'b1;
-    end else if (status_launch) begin
+    if (status_launch)
       status_req <= 1'b1;
-      status_first <= 1'b0;
-    end else if (status_ack_sync) begin
+    else if (status_ack_sync)
       status_req <= 1'b0;
-    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      status_force <= 1'b1;
+    else if (status_launch)
+      status_force <= 1'b0;
+    else if (copy_ack && !copy_req_sync)
+      status_force <= 1'b1;
   end
 
   always_ff @(posedge core_clk) begin

@@ -51,6 +51,11 @@ module ceq_regs
   logic        send_restart;
   logic [2:0]  seq;
   logic        busy;
+  logic        answer;
+  logic        done;
+  logic        applied_since;
+  logic        shown_applied;
+  logic [4:0]  shown_slot;
 
   logic        report_seen;
   logic [1:0]  measure_seen;
@@ -154,7 +159,6 @@ module ceq_regs
       send_restart <= 1'b1;
       copy_send <= 1'b1;
       seq <= 3'd0;
-      busy <= 1'b1;
     end else begin
       if (copy_launch) begin
         if (send_new)
@@ -166,15 +170,41 @@ module ceq_regs
       end
       if (report_strobe && report.need_copy)
         copy_send <= 1'b1;
-      if (!copy_send && !copy_busy && report.arrived_seq == seq && !report.pending && !report.need_copy)
-        busy <= 1'b0;
       if (write && addr_sample == ADDR_COMMIT && wdata_sample[0]) begin
         snapshot <= settings;
         send_load <= wdata_sample[1];
         send_new <= 1'b1;
         copy_send <= 1'b1;
-        busy <= 1'b1;
       end
+    end
+  end
+
+  // status
+  // only a report taken after the last copy's handshake has ended acts on
+  // STATUS, since the core starts no report during that handshake and forces
+  // one after it. Earlier reports may describe the core before the copy,
+  // even from before a cfg_clk reset, when copy numbers start again. The
+  // three fields change at one edge, so a read never mixes two reports.
+  assign answer = report_strobe && !copy_send && !copy_busy;
+  assign done = answer && report.arrived_seq == seq && !report.pending && !report.need_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b1;
+      applied_since <= 1'b0;
+      shown_applied <= 1'b0;
+      shown_slot <= 5'd0;
+    end else begin
+      if (done) begin
+        busy <= 1'b0;
+        applied_since <= 1'b1;
+      end
+      if (answer) begin
+        shown_applied <= report.applied && (applied_since || done);
+        shown_slot <= (applied_since || done) ? report.applied_slot : 5'd0;
+      end
+      if (write && addr_sample == ADDR_COMMIT && wdata_sample[0])
+        busy <= 1'b1;
     end
   end
 
@@ -219,7 +249,7 @@ module ceq_regs
       ADDR_DMRS: read_value = {20'd0, settings.dmrs_symbol, 7'd0, settings.scid};
       ADDR_BETA: read_value[15:0] = settings.beta;
       ADDR_SLOT_START: read_value[4:0] = settings.slot_start;
-      ADDR_STATUS: read_value = {15'd0, report.applied, 3'd0, report.applied_slot, 7'd0, busy};
+      ADDR_STATUS: read_value = {15'd0, shown_applied, 3'd0, shown_slot, 7'd0, busy};
       ADDR_WEIGHT_LATENCY: read_value[19:0] = latency;
       ADDR_WEIGHT_SPAN: read_value[27:0] = {span_prbs, span};
       ADDR_FIRST_CRB: read_value[11:0] = settings.first_crb;
