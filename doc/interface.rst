@@ -169,7 +169,7 @@ c_init = (2^17 (14 n_s + l + 1)(2 N_ID + 1) + 2 N_ID + n_SCID) mod 2^31
 
 as in section 6.4.1.1.1 with the term of the CDM group index at zero, so both CDM groups use one sequence. n_s is the slot number within the frame (0 to 19 at 30 kHz), l the DMRS symbol index register, N_ID the scrambling identity and n_SCID its selector. As in section 6.4.1.1.3, the sequence is counted from subcarrier 0 of common resource block 0, not from the first PRB that the block receives. The ``FIRST_CRB`` register gives the common resource block number of PRB 0 of the stream. Subcarrier k of the common resource grid, k = 12 ``FIRST_CRB`` + j for subcarrier j of the symbol as received, is modulated by r(m) = ((1 - 2 c(2m)) + j (1 - 2 c(2m + 1))) / sqrt(2) with m = floor(k / 2). Subcarrier 4n + 2k' + d of that grid, for CDM group d, carries r(2n + k') times the FD-OCC weight of its port, +1 for ports 0 and 2 and (-1)^k' for ports 1 and 3. The first DMRS subcarrier of the stream therefore carries r(6 ``FIRST_CRB``).
 
-The core counts n_s itself. It advances by 1 modulo 20 at every accepted ``in_slot`` beat, after the first slot following a reset or a slot load, which uses the loaded value (see ``COMMIT``).
+The core counts n_s itself. It advances by 1 modulo 20 at every accepted ``in_slot`` beat. The first slot after a slot load uses the loaded value (see ``COMMIT``). The first slot after a ``core_rst_n`` takes n_s from the ``SLOT_START`` of the copy it applies, whether or not that copy asks for a load. After a ``cfg_rst_n`` alone, n_s counts on.
 
 Ingress
 -------
@@ -190,7 +190,7 @@ A beat transfers on a rising edge of ``core_clk`` at which ``out_valid`` and ``o
 Register port
 -------------
 
-A transfer is a four-phase handshake on ``cfg_clk``. The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable. The block raises ``cfg_ack`` on the second rising edge after it sees ``cfg_req`` high, with ``cfg_rdata`` valid for a read, and holds both while ``cfg_req`` stays high. The requester then lowers ``cfg_req``, and the block lowers ``cfg_ack`` on the second rising edge after it sees ``cfg_req`` low. The requester must not raise ``cfg_req`` again while ``cfg_ack`` is high. A write takes effect at the edge that raises ``cfg_ack``. ``cfg_rdata`` reads 0 when ``cfg_ack`` is low.
+A transfer is a four-phase handshake on ``cfg_clk``. The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable. The block raises ``cfg_ack`` at the third rising edge of ``cfg_clk`` at which ``cfg_req`` is high, with ``cfg_rdata`` valid for a read, and holds both while ``cfg_req`` stays high. The requester then lowers ``cfg_req``, and the block lowers ``cfg_ack`` at the third rising edge at which ``cfg_req`` is low. The requester must not raise ``cfg_req`` again while ``cfg_ack`` is high. A write takes effect at the edge that raises ``cfg_ack``. ``cfg_rdata`` reads 0 when ``cfg_ack`` is low.
 
 ``cfg_ack`` is low while ``cfg_rst_n`` is asserted, from the moment of assertion. A request that is high when the reset ends is served as a new request.
 
@@ -213,12 +213,12 @@ Address bits 1 and 0 are ignored. Unmapped addresses read 0 and ignore writes, a
      - ``N_PRB``
      - read, write
      - 273
-     - bits 8 to 0: number of PRBs; a write of 0 stores 1, and one above 273 stores 273
+     - bits 8 to 0: number of PRBs; a field of 0 stores 1, and one above 273 stores 273
    * - 0x0008
      - ``LAYERS``
      - read, write
      - 4
-     - bits 2 to 0: number of layers; a write of 0 stores 1, and one above 4 stores 4
+     - bits 2 to 0: number of layers; a field of 0 stores 1, and one above 4 stores 4
    * - 0x000C
      - ``N_ID``
      - read, write
@@ -228,7 +228,7 @@ Address bits 1 and 0 are ignored. Unmapped addresses read 0 and ignore writes, a
      - ``DMRS``
      - read, write
      - 0
-     - bit 0: n_SCID; bits 11 to 8: DMRS symbol index l, where a write above 13 stores 13
+     - bit 0: n_SCID; bits 11 to 8: DMRS symbol index l, where a field above 13 stores 13
    * - 0x0014
      - ``BETA``
      - read, write
@@ -238,7 +238,7 @@ Address bits 1 and 0 are ignored. Unmapped addresses read 0 and ignore writes, a
      - ``SLOT_START``
      - read, write
      - 0
-     - bits 4 to 0: slot number to load; a write above 19 stores 19
+     - bits 4 to 0: slot number to load; a field above 19 stores 19
    * - 0x001C
      - ``COMMIT``
      - write
@@ -248,7 +248,7 @@ Address bits 1 and 0 are ignored. Unmapped addresses read 0 and ignore writes, a
      - ``STATUS``
      - read
      - 0x00000001
-     - bit 0: commit busy; bits 12 to 8: slot number at which the last commit applied; bit 16: a commit has applied since the core's reset ended
+     - bit 0: commit busy; bits 12 to 8: slot number at which the last commit applied; bit 16: a commit has applied since the later of the two resets ended
    * - 0x0024
      - ``WEIGHT_LATENCY``
      - read
@@ -265,9 +265,9 @@ Address bits 1 and 0 are ignored. Unmapped addresses read 0 and ignore writes, a
      - 0
      - bits 11 to 0: common resource block number of PRB 0 of the stream, from which the DMRS sequence is counted
 
-``N_PRB``, ``LAYERS``, ``N_ID``, ``DMRS``, ``BETA``, ``SLOT_START`` and ``FIRST_CRB`` are settings. Writes to them change only what the registers read. A write of ``COMMIT`` with bit 0 set takes a copy of all settings as they stand after that write's edge and sends it to the core, where it arrives within 16 ``cfg_clk`` cycles of the edge that raises ``cfg_ack``. The core applies the copy from the first slot whose first beat is accepted after the copy has arrived, and every beat of that slot, to the end of its last data symbol at the egress, is processed with it. A slot already started keeps the settings it began with. If bit 1 was set, that slot's n_s is the copy's ``SLOT_START``.
+``N_PRB``, ``LAYERS``, ``N_ID``, ``DMRS``, ``BETA``, ``SLOT_START`` and ``FIRST_CRB`` are settings. Writes to them change only what the registers read. The clamps of ``N_PRB``, ``LAYERS``, the DMRS symbol index and ``SLOT_START`` act on the field's bits alone, so a write of 0x200 to ``N_PRB`` stores 1. A write of ``COMMIT`` with bit 0 set takes a copy of all settings as they stand after that write's edge and sends it to the core, where it arrives within 16 ``cfg_clk`` cycles of the edge that raises ``cfg_ack``. The core applies the copy from the first slot whose first beat is accepted after the copy has arrived, and every beat of that slot, to the end of its last data symbol at the egress, is processed with it. A slot already started keeps the settings it began with. If bit 1 was set, that slot's n_s is the copy's ``SLOT_START``.
 
-``STATUS`` bit 0 is set by a commit write and cleared when the core reports that the last commit has applied. Bits 12 to 8 and bit 16 are the core's report, which reaches the register port within about 10 ``cfg_clk`` cycles of the slot start.
+``STATUS`` bit 0 is set by a commit write and cleared when the core reports that the last commit has applied. Bits 12 to 8 and bit 16 are the core's report, which reaches the register port within about 10 ``cfg_clk`` cycles of the slot start. The three fields change together. A report counts only when it follows the arrival of the last copy sent to the core, so the fields never show the core's state from before a ``cfg_rst_n``.
 
 The weight latency of a slot counts from the cycle in which the last beat of its DMRS symbol would have been accepted without stalls (the cycle of the first accepted DMRS beat plus 12 N_PRB - 1) to the cycle in which the last weight of any PRB of that slot is written. ``WEIGHT_LATENCY`` and ``WEIGHT_SPAN`` are updated when all N_PRB PRBs of a slot have their weights, in slot order, and reach the register port within about 10 ``cfg_clk`` cycles. Three slots can be measured at once. A slot that starts while three earlier slots still wait for weights ends the measurement of the oldest of them, whose figures are then never reported; this needs slots far shorter than 14 symbols. A ``core_rst_n`` leaves them as they were. After a ``cfg_rst_n`` they read 0 until a slot that started after the reset has all its weights, because measurements in progress at the reset are dropped.
 
@@ -281,7 +281,7 @@ Requests that meet on one resource have these outcomes.
    * - a settings write after a commit write
      - not part of that commit; it waits for the next one
    * - a second commit before the first has applied
-     - the second copy replaces the first in the core if it arrives before a slot starts; a slot takes the latest copy that has arrived by its first beat, and n_s is loaded if that copy asks for it
+     - the second copy replaces the first in the core if it arrives before a slot starts; a slot takes the latest copy that has arrived by its first beat, and n_s is loaded if that copy asks for it or if it is the first slot after a ``core_rst_n``
    * - a commit copy arriving in the cycle in which a slot's first beat is accepted
      - the copy applies from the next slot
    * - a read of ``STATUS`` in the cycle in which the core's report arrives
@@ -300,9 +300,9 @@ Each clock has its own active-low reset. Asserting a reset acts at once on ``in_
    * - reset
      - effect
    * - ``core_rst_n`` alone
-     - every beat in the core, taken or not yet returned, is lost; n_s, the credits, the reorder buffer and the weights are cleared; the core holds the reset values of the settings until, after release, it receives the last committed copy from the register port, with its slot load set, so the first slot after the reset uses the last committed settings and n_s of the last committed ``SLOT_START``. ``STATUS`` bit 16 reads 0 until a slot starts. Register contents are unchanged.
+     - every beat in the core, taken or not yet returned, is lost; n_s, the credits, the reorder buffer and the weights are cleared; the core holds the reset values of the settings until, after release, it receives the last committed copy from the register port, so the first slot after the reset uses the last committed settings and takes n_s from that copy's ``SLOT_START``, whether or not the copy asks for a load. ``STATUS`` bits 12 to 8 and bit 16 read 0 until a slot starts, and the other register contents are unchanged.
    * - ``cfg_rst_n`` alone
-     - every register returns to its reset value, and after release the register port sends the reset values to the core as a commit without slot load, so the core applies them from the next slot and ``STATUS`` bit 0 reads 1 until then. Data in the core is not disturbed.
+     - every register returns to its reset value, and after release the register port sends the reset values to the core as a commit without slot load, so the core applies them from the next slot. ``STATUS`` reads 0x00000001 until then and 0x0001ss00 from that slot on, with its slot number ss. Data in the core is not disturbed.
    * - both
      - the reset values apply from the first slot after both are released.
 

@@ -27,7 +27,7 @@ The block has two levels. The top ``ceq_top`` holds the ingress and distributor,
      - 26,000
      - 1 fakeregfile_128x64, 4 fakeram_256x64
 
-The sizing parameter is ``LANES`` of ``ceq_part`` (equalizer lanes, 1 or 2), whose default is the value chosen at the first synthesis, because a hardened block is instantiated without parameter overrides. It is 1: the first synthesis gave 145,107 cells at one lane and 153,382 at two, so one lane is nearer the estimate, and one lane already gives 8.2 cycles per subcarrier against the 8.7 required. Both counts are far above the estimate, mostly because of the weight engine.
+The sizing parameter is ``LANES`` of ``ceq_part`` (equalizer lanes, 1 or 2), whose default is the value chosen at the first synthesis, because a hardened block is instantiated without parameter overrides. It is 1: the first synthesis gave 145,107 cells at one lane and 153,382 at two, so one lane is nearer the estimate, and one lane already gives 8.2 cycles per subcarrier against the 8.7 required. A partition equalizes a subcarrier of 4 layers in about 33 cycles with one lane and about 17 with two. Both counts are far above the estimate, mostly because of the weight engine.
 
 Data flow
 ---------
