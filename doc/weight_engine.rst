@@ -142,12 +142,52 @@ rsqrt(x) takes a Q32 value, clamps it to [1, 2^32 - 1] and returns R (Q15) and q
    * - Newton step
      - R = min(rnd(3 r0(i) 2^24 - m c(i), 22), 2^16 - 1)
 
-The seed is exact at the geometric middle of its interval, so one Newton step leaves a relative error below 3.5 x 10^-4 over the whole range, always on the low side. The table runs from r0(16) = 8068, c(16) = 8013417 to r0(63) = 4112, c(63) = 1060912.
+The seed is exact at the geometric middle of its interval, so one Newton step leaves a relative error from -3.5 x 10^-4 to +1.6 x 10^-5 over the whole range. The result lies above 1/sqrt(x) for 7,589 of the 49,152 mantissas, by up to 1.5 x 10^-5 (x = 16853 x 2^16 gives R = 64618, 1.971985 against 1.971975). The table runs from r0(16) = 8068, c(16) = 8013417 to r0(63) = 4112, c(63) = 1060912.
 
 Quality
 ~~~~~~~
 
-The function was compared with floating-point MMSE-IRC that uses the same estimates and the same loading, over 150 random channels for each of 1, 2 and 4 layers, 0, 10, 20 and 30 dB SNR, and with and without an interferer 10 dB above the noise. The mean post-equalizer SINR agrees within 0.01 dB, and no single channel loses more than 0.2 dB. The reported noise variance lies 2 to 3 percent below the floating-point value, as the rounding-down code requires. The floor of the loading at 2^-10 of the largest diagonal entry matters only at high SNR. At 4 layers and 30 dB without an interferer it gives about 0.4 dB more SINR than a floor at 2^-12, because it also absorbs the spread of the 4-sample covariance.
+``make quality`` runs the bit-accurate block model with this function and checks every layer against three margins. The SINR must lie within 2.5 dB of the ideal unbiased MMSE-IRC, which knows the true channel of every subcarrier and the true covariance of noise and interference. The gain of the fixed-point weights on the true channel must lie within 0.5 dB of 1. The reported noise variance, the mean of the decoded noise codes, must lie within 2 dB of the mean squared error that the equalized output has against the transmitted symbols. The run fails when a claimed condition misses a margin, and it prints the figures of every other condition without failing on them.
+
+Each slot has 24 PRBs, a DMRS symbol and two data symbols of 16-QAM at BETA 0x5A82, and draws its own channel, interferer and noise. The SNR is the received DMRS power per beam port over the noise. The selective channel is the model's channel of three taps within 150 ns, each layer concentrated on a main beam and its neighbours. The flat channel has one complex Gaussian entry per beam port and layer, the same on every subcarrier. A layer's power sums to 1 over the beam ports in both. The interferer is a BPSK signal in every symbol, 10 dB above the noise per beam port as an average over the 8 ports. Its spatial signature is concentrated on a main beam and its neighbours like a layer, spread evenly with equal magnitude and random phase on every port, or random with a complex Gaussian entry per port.
+
+The figures hold at 1 and 4 layers on both channels in the conditions below, as means over 48 slots per condition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - SINR below the ideal
+     - gain
+     - noise variance over the error
+   * - no interferer, 10 to 20 dB SNR
+     - 1.21 to 2.24 dB
+     - -0.23 to 0.00 dB
+     - -1.28 to -0.33 dB
+   * - concentrated interferer, 10 dB SNR
+     - 1.79 to 2.36 dB
+     - -0.42 to -0.07 dB
+     - +0.25 to +1.47 dB
+
+Outside these conditions at least one channel or layer count misses a figure. The means there are over 24 slots. The gain of single slots, each with its own channel, is the worst of 48 slots and misses within the conditions above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - figures missed
+   * - interferer spread evenly, 10 to 35 dB SNR
+     - noise variance +2.6 to +10.1 dB, SINR 3.7 to 8.0 dB below the ideal at 4 layers, mean gain -0.70 dB at 4 layers and 10 dB
+   * - random interferer, 10 to 35 dB SNR
+     - noise variance +2.6 to +5.8 dB at 4 layers and up to +7.4 dB at 1 layer, SINR up to 6.4 dB below the ideal at 4 layers, mean gain -0.56 dB at 4 layers and 10 dB (selective). At 20 dB the noise variance is +3.6 dB (selective) and +5.3 dB (flat) at 1 layer and +3.4 to +3.8 dB at 4 layers, with SINR 2.6 to 3.2 dB below the ideal.
+   * - no interferer, 25 to 35 dB SNR
+     - on the selective channel SINR 4.5, 7.2 and 9.8 dB below the ideal at 1 layer (25, 30 and 35 dB), up to 4.2 and 5.7 dB at 4 layers (30 and 35 dB) with noise variance up to +5.0 dB, on the flat channel noise variance +4.9 and +9.4 dB at 1 layer and +2.6 and +7.2 dB at 4 layers (30 and 35 dB)
+   * - concentrated interferer, 15 to 35 dB SNR
+     - SINR up to 2.54 dB below the ideal at 15 dB and 2.70 dB at 20 dB (4 layers, selective) and up to 12.6 dB at 35 dB, noise variance up to +3.5 dB at 30 dB and +8.0 dB at 35 dB
+   * - single slots at 4 layers
+     - gain down to -0.70 dB (selective) and -0.85 dB (flat) at 10 dB and -0.55 dB (selective) at 15 dB without an interferer, -2.46 dB (selective) and -0.98 dB (flat) at 10 dB with the concentrated interferer
+
+The noise variance (1 - mu_l) / mu_l counts the loading as noise. An interferer that reaches every beam port raises the smallest diagonal noise term, which sets the loading, so the report lies several dB above the error although the interferer itself is rejected. On the flat channel from 30 dB the floor of the loading at 2^-10 of the largest diagonal entry outweighs the noise with the same effect, and at 1 layer the error falls below 2^-12, the smallest noise code. On the selective channel the SINR is limited instead by the change of the channel within a PRB, which one set of weights per PRB cannot follow.
 
 Schedule
 --------

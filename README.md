@@ -20,7 +20,11 @@ Targets
 | weight latency | at most 28,500 cycles | 26,574 | bench `test=workload` on RTL |
 | weight engine | about 410 cycles per PRB | 430 at 4 layers | bench `test=workload` on RTL |
 | full slot (14 symbols, 273 PRBs, 4 layers) | at most 400,000 cycles | 378,245 | `make check-fullslot` on RTL |
-| receiver quality | SINR within 2.5 dB of the ideal MMSE-IRC, unit gain within 0.5 dB, noise variance within 2 dB | met at 1 and 4 layers, with and without an interferer | `make quality` |
+| receiver quality | SINR within 2.5 dB of the ideal MMSE-IRC, unit gain within 0.5 dB, reported noise variance within 2 dB of the measured error of the equalized output | met at 1 and 4 layers on a frequency-selective and a flat channel, from 10 to 20 dB SNR (DMRS power per beam port over the noise) without an interferer, and at 10 dB with an interferer 10 dB above the noise that is concentrated on a main beam and its neighbours, as means over 48 slots: SINR 1.21 to 2.36 dB below the ideal, gain -0.42 to 0.00 dB, noise variance -1.28 to +1.47 dB (Weight engine, Quality) | `make quality` |
+| receiver quality with an interferer on every beam port | as above, interferer 10 dB above the noise on each port | missed at every SNR from 10 to 35 dB. Spread evenly, the noise variance is +2.6 to +10.1 dB and the SINR 3.7 to 8.0 dB below the ideal at 4 layers. With a random signature the noise variance is +2.6 to +5.8 dB at 4 layers, and at 20 dB it is +3.6 and +5.3 dB at 1 layer and +3.4 to +3.8 dB at 4 layers, with the SINR 2.6 to 3.2 dB below the ideal | `make quality` |
+| receiver quality above 20 dB SNR | as above, no interferer | missed: SINR 4.5 dB below the ideal at 25 dB and 9.8 dB at 35 dB at 1 layer on the selective channel, noise variance +4.9 dB (1 layer) and +2.6 dB (4 layers) at 30 dB and +9.4 and +7.2 dB at 35 dB on the flat channel | `make quality` |
+| receiver quality above 10 dB SNR with the concentrated interferer | as above | missed: SINR 2.54 dB below the ideal at 15 dB and 2.70 dB at 20 dB at 4 layers on the selective channel, noise variance up to +8.0 dB at 35 dB | `make quality` |
+| receiver gain of single slots | within 0.5 dB, each slot with its own channel | missed at 4 layers: down to -0.85 dB at 10 dB and -0.55 dB at 15 dB without an interferer, and -2.46 dB at 10 dB with the concentrated interferer (worst of 48 slots), where the means are -0.15 to -0.42 dB | `make quality` |
 | residual covariance | stored diagonal equal to 3/64 of the injected noise variance | within 4 standard errors at 1 and 4 layers, band edges included | `make quality` |
 | control outputs after reset | never unknown | none unknown | `make check-xprop` (Icarus, four-state) |
 | partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis of the frozen RTL (trial-3); 130,790 in sign-off's count, buffers and ties aside (part-route-5); 142,770 at synthesis and 150,609 routed before the one-hot selects (part-route-7); 136,034 at synthesis of the current RTL (part-route-9) | trial-3, `signoff run` on part-route-5, part-route-7, part-route-9 |
@@ -51,7 +55,7 @@ The test command is `make ci`. It runs the model's quality test, the project's o
 | target | what it does |
 | --- | --- |
 | `make cases` | writes the testbench vectors in tests/cases from the bit-accurate model |
-| `make quality` | the receiver quality test of the model against the ideal MMSE-IRC |
+| `make quality` | the receiver quality test of the bit-accurate model against the ideal MMSE-IRC and the measured error of its equalized output, over 96 conditions of channel, layers, interferer and SNR (about one minute), and the covariance scaling test |
 | `make synth-part`, `make place-part` | the partition through synthesis and placement, in build/ceq_part |
 | `make cts-part`, `make route-part`, `make finish-part`, `make views-part` | the partition's clock tree, routing, GDS and its views for the top |
 | `make eco-part`, `make swap-part`, `make eco-top`, `make swap-top` | changes on a routed database: repair, then a second route of the nets that the repair touched, or of every net should that stop with an error (flow/eco.tcl; a stage of both levels' builds), and threshold-voltage swaps (flow/vt_swap.tcl, apart from the build), whose GDS left nets open in part-route-5 |
