@@ -82,6 +82,10 @@ def cases(rng):
             slot(1, 4, 1, slot_start=19, first_crb=17, interferer=0.5, **short),
             slot(1, 4, 1, slot_start=19, first_crb=17, level=0.5, **short),
         ],
+        # short slots that each apply a commit, for register reads timed against the slot start
+        "status": [
+            slot(1, 1, 1, load=int(n == 0), slot_start=2, nid=613, scid=1, dmrs_l=3, first_crb=38) for n in range(6)
+        ],
     }
 
 

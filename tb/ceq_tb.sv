@@ -174,6 +174,7 @@ module ceq_tb;
   bit block_empty = 0;
   int ready_bound = -1;
   int ready_low = 0;
+  realtime cfg_release = 0;
 
   // register port state
   bit cfg_busy = 0;
@@ -573,13 +574,18 @@ module ceq_tb;
       fail($sformatf("%s: cfg_ack went %b after %0d cfg_clk edges instead of 3", what, level, n));
   endtask
 
-  task automatic cfg_access(logic write, logic [15:0] address, logic [31:0] data, output logic [31:0] value);
+  // the request rises a quarter cycle after an edge, or at the given time
+  task automatic cfg_access(logic write, logic [15:0] address, logic [31:0] data, output logic [31:0] value, input realtime start = -1.0);
     string what;
     logic [31:0] first;
     what = $sformatf("%s of %04h", write ? "write" : "read", address);
     cfg_lock();
-    @(posedge cfg_clk);
-    #(cfg_period * 0.25);
+    if (start < 0.0) begin
+      @(posedge cfg_clk);
+      #(cfg_period * 0.25);
+    end else if (start > $realtime) begin
+      #(start - $realtime);
+    end
     cfg_req = 1;
     cfg_we = write;
     cfg_addr = address;
@@ -618,8 +624,8 @@ module ceq_tb;
     cfg_access(1, address, data, unused);
   endtask
 
-  task automatic cfg_read(logic [15:0] address, output logic [31:0] value);
-    cfg_access(0, address, 32'd0, value);
+  task automatic cfg_read(logic [15:0] address, output logic [31:0] value, input realtime start = -1.0);
+    cfg_access(0, address, 32'd0, value, start);
   endtask
 
   task automatic cfg_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFFFFFF);
@@ -1008,6 +1014,7 @@ module ceq_tb;
       @(posedge cfg_clk);
     #(cfg_period * (0.1 + 0.8 * fraction()));
     cfg_rst_n = 1;
+    cfg_release = $realtime;
 
     // logic leaves reset on the second edge, then the held request is served anew
     for (n = 1; n <= 12; n++) begin
@@ -1025,6 +1032,46 @@ module ceq_tb;
     cfg_busy = 0;
   endtask
 
+  // cfg_rst_n from fall to release, with the register port locked by the caller
+  task automatic cfg_reset_at(realtime fall, realtime rise);
+    #(fall - $realtime);
+    $display("cfg_rst_n asserted at %0.3f ns for %0.2f ns after %0d register writes and %0d commits since the last one, ingress beat %0d, egress beat %0d",
+             $realtime, rise - fall, cfg_writes_since_reset, cfg_commits_since_reset, in_ptr, out_ptr);
+    cfg_rst_n = 0;
+    cfg_epoch++;
+    #0.001;
+    if (cfg_ack !== 1'b0)
+      fail("cfg_ack did not fall when cfg_rst_n was asserted");
+    cfg_writes_since_reset = 0;
+    cfg_commits_since_reset = 0;
+    written = reset_settings();
+    #(rise - $realtime);
+    cfg_rst_n = 1;
+    cfg_release = $realtime;
+
+    // logic leaves reset on the second edge
+    repeat (2) @(posedge cfg_clk);
+  endtask
+
+  // core_rst_n for exactly 4 cycles from a given time, after which the hub offers nothing
+  task automatic core_reset_at(realtime fall);
+    #(fall - $realtime);
+    $display("core_rst_n asserted for 4 cycles at %0.3f ns, ingress beat %0d, egress beat %0d", $realtime, in_ptr, out_ptr);
+    core_rst_n = 0;
+    core_epoch++;
+    #0.001;
+    if (in_ready !== 1'b0 || out_valid !== 1'b0)
+      fail("in_ready or out_valid did not fall when core_rst_n was asserted");
+    restart_case(0);
+    in_end = 0;
+    block_empty = 1;
+    ready_bound = -1;
+    #(core_period * 4 - 0.001);
+    in_ready_low_expected = 1;
+    core_rst_n = 1;
+    await_core_ready();
+  endtask
+
   task automatic power_on_reset();
     core_rst_n = 0;
     cfg_rst_n = 0;
@@ -1040,6 +1087,151 @@ module ceq_tb;
     block_empty = 1;
     repeat (2) @(posedge core_clk);
     await_core_ready();
+  endtask
+
+  // status around slot starts and resets
+
+  function automatic logic [31:0] status_applied(int k, bit busy);
+    return {15'd0, 1'b1, 3'd0, 5'(slot_ns[k]), 7'd0, busy};
+  endfunction
+
+  // One STATUS read in each slot, its request raised a quarter cycle after the slot's first beat is offered and
+  // one cfg_clk cycle later in each following slot. Each read is sampled at a different edge, so four of them span
+  // the cycle in which the core's report arrives, with a cycle to spare before it and two after it.
+  task automatic check_status_arrival(int count);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    realtime offer;
+    realtime delay;
+    for (int k = 0; k < count; k++) begin
+      if (k == 0)
+        write_settings(slots[0]);
+      commit(k == 0);
+      committed = slots[k];
+      repeat (20) @(posedge cfg_clk);
+      old_value = k == 0 ? 32'h00000001 : status_applied(k - 1, 1);
+      new_value = status_applied(k, 0);
+      cfg_expect(ADDR_STATUS, old_value);
+
+      // the block is idle, so the first beat is taken at the edge after it is offered
+      delay = cfg_period * (0.25 + k);
+      @(sampled);
+      offer = $realtime + core_period * 0.3;
+      fork
+        send_beats(slot_first_beat[k], slot_first_beat[k] + slot_beats(k));
+        begin
+          cfg_read(ADDR_STATUS, value, offer + delay);
+          $display("STATUS read %0.1f ns after the first beat of slot %0d was offered: %08h", delay, k, value);
+          for (int n = 0; n < 8 && value !== new_value; n++) begin
+            if (value !== old_value)
+              fail($sformatf("STATUS reads %08h at the start of slot %0d, neither the old value %08h nor the new %08h", value, k, old_value,
+                             new_value));
+            cfg_read(ADDR_STATUS, value);
+          end
+          if (value !== new_value)
+            fail($sformatf("STATUS still reads %08h after the start of slot %0d, expected %08h", value, k, new_value));
+          cfg_expect(ADDR_STATUS, new_value);
+        end
+      join
+      while (!(out_ptr >= slot_first_out[k] + slot_out_beats(k)))
+        @(sampled);
+    end
+  endtask
+
+  // STATUS read back to back after cfg_rst_n while no slot starts, with the first read of each kind of error shown
+  task automatic expect_status_reset(int cycles);
+    logic [31:0] value;
+    realtime stop;
+    int slot;
+    bit cleared;
+    bit reported;
+    stop = $realtime + cycles * cfg_period;
+    slot = next_slot;
+    cleared = 0;
+    reported = 0;
+    while ($realtime < stop) begin
+      cfg_read(ADDR_STATUS, value);
+      if (next_slot != slot)
+        break;
+      if (!value[0] && !cleared)
+        fail($sformatf("STATUS reads %08h %0.0f cfg_clk cycles after cfg_rst_n was released, bit 0 clear with no slot started since", value,
+                       ($realtime - cfg_release) / cfg_period));
+      if (value[31:1] != 0 && !reported)
+        fail($sformatf("STATUS reads %08h %0.0f cfg_clk cycles after cfg_rst_n was released, with no slot started since, expected 00000001",
+                       value, ($realtime - cfg_release) / cfg_period));
+      cleared |= !value[0];
+      reported |= value[31:1] != 0;
+    end
+  endtask
+
+  // Eight commits after cfg_rst_n, then slot k, with cfg_rst_n released a little before its last weight is
+  // written, which the latency of an earlier slot of the same size gives. The port counts its copies modulo 8,
+  // so the last copy before the reset carries the count of the first copy after it.
+  task automatic check_status_late_cfg_reset(int k, int latency, realtime lead);
+    realtime rise;
+    write_settings(slots[k]);
+    repeat (8)
+      cfg_write(ADDR_COMMIT, 32'd1);
+    committed = slots[k];
+    repeat (20) @(posedge cfg_clk);
+    fork
+      send_beats(slot_first_beat[k], slot_first_beat[k] + slot_beats(k));
+      begin
+        while (!(next_slot > k))
+          @(sampled);
+        rise = $realtime + core_period * (symbol_beats(k) - 1 + latency) - lead;
+        cfg_lock();
+        cfg_reset_at(rise - 5 * cfg_period, rise);
+        cfg_busy = 0;
+        expect_status_reset(80);
+      end
+    join
+    while (!(out_ptr >= slot_first_out[k] + slot_out_beats(k)))
+      @(sampled);
+  endtask
+
+  // A 4-cycle core_rst_n two or three cfg_clk edges after a slot start, while the register port may be taking
+  // the status that the start sent. The fall moves from 13 to 28 ns after the first beat is taken in steps of
+  // 5 ns, which covers the cfg_clk cycle in which the status is taken at any phase of the clocks.
+  task automatic core_reset_after_slot_start();
+    for (int n = 0; n < 4; n++) begin
+      repeat (30) @(posedge cfg_clk);
+
+      // no slot since the reset, and the last commit has applied
+      cfg_expect(ADDR_STATUS, 32'h00000000);
+      in_end = 1;
+      while (!(next_slot > 0))
+        @(sampled);
+      core_reset_at($realtime + core_period * (10.4 + 4 * n));
+    end
+  endtask
+
+  // cfg_rst_n just after a commit write, while its copy may be crossing to the core, at quarter cfg_clk steps
+  // over the two cycles after the acknowledge, clear of the edges and of the bench's sampling point
+  task automatic cfg_reset_after_commit();
+    realtime acknowledged;
+    for (int n = 0; n < 8; n++) begin
+      repeat (15) @(posedge cfg_clk);
+      cfg_lock();
+      @(posedge cfg_clk);
+      #(cfg_period * 0.25);
+      cfg_req = 1;
+      cfg_we = 1;
+      cfg_addr = ADDR_COMMIT;
+      cfg_wdata = 32'd1;
+      cfg_await_ack(1, "commit before cfg_rst_n");
+      acknowledged = last_cfg_edge;
+      cfg_req = 0;
+      cfg_writes++;
+      cfg_writes_since_reset++;
+      cfg_commits++;
+      cfg_commits_since_reset++;
+      cfg_reset_at(acknowledged + cfg_period * (0.37 + 0.25 * n), acknowledged + cfg_period * (5.37 + 0.25 * n));
+      cfg_busy = 0;
+    end
+    expect_reset_values();
+    cfg_expect(ADDR_STATUS, 32'h00000001);
   endtask
 
   // tests
@@ -1196,7 +1388,10 @@ module ceq_tb;
     while (!(junk_left == 0))
       @(sampled);
     repeat (30) @(posedge cfg_clk);
-    cfg_expect(ADDR_STATUS, 0, 32'h00010001);
+    cfg_expect(ADDR_STATUS, 32'h00000000);
+    expect_weight_registers(latency, span);
+    core_reset_after_slot_start();
+    expect_settings(committed);
     expect_weight_registers(latency, span);
     restarts = 2;
     run_slots();
@@ -1281,6 +1476,7 @@ module ceq_tb;
   endtask
 
   task automatic run_cfg_reset();
+    cfg_reset_after_commit();
     load_case("resets");
     in_limit = slot_first_beat[0] + symbol_beats(0) - 12;
     run_case();
@@ -1288,6 +1484,8 @@ module ceq_tb;
 
   task automatic run_registers();
     slot_t poked;
+    logic [31:0] latency;
+    logic [31:0] span;
 
     // reset values, read from the first cycle after cfg_rst_n
     cfg_expect(ADDR_ID, ID_VALUE);
@@ -1384,6 +1582,17 @@ module ceq_tb;
     cfg_reset_pulse();
     expect_reset_values();
     cfg_expect(ADDR_STATUS, 1, 32'h00000001);
+
+    // STATUS at slot starts, then after cfg_rst_n alone
+    load_case("status");
+    check_status_arrival(4);
+    read_weight_registers(latency, span);
+    check_weight_figures(3, latency, span);
+    cfg_reset_pulse();
+    expect_status_reset(64);
+    check_status_late_cfg_reset(4, latency[19:0], 20.0);
+    check_status_late_cfg_reset(5, latency[19:0], 8.0);
+    await_egress();
   endtask
 
   task automatic finish_run();
