@@ -65,7 +65,7 @@ module ceq_cfg_xfer
   );
 
   // settings sender, cfg_clk
-  assign copy_launch = copy_send && !copy_req && !copy_ack_sync;
+  assign copy_launch = cfg_rst_n && copy_send && !copy_req && !copy_ack_sync;
   assign copy_busy = copy_req || copy_ack_sync;
 
   always_ff @(posedge cfg_clk) begin
