@@ -367,3 +367,9 @@ The RTL was frozen at commit e5ef009, and the outlines above are derived from it
    * - 6ec8b19
      - the weight engine's operand selects are registered one-hot beside the op, and its operand multiplexers select by AND-OR over them
      - part-route-8 missed setup by 45.3 ps at the slow corner on 60 endpoints, all behind the units' operand selects, whose binary index bits drove about 500 multiplexer loads each through chains of nine buffers (run record part-route-8)
+   * - 3726b25
+     - assertions that the held settings and status are unchanged for a receiving cycle before they are taken
+     - the crossings' bound of one ``core_clk`` period without a hold check rests on it, and a ``core_rst_n`` could reload the held status while the register port took it; the assertions are ignored by synthesis
+   * - fccdd33, ab39055
+     - ``STATUS`` from one register set that acts only on a report taken after the last copy's handshake; no report during that handshake and one forced after it; the status sender completes a transfer through a ``core_rst_n``; no copy launched while the register port is in reset
+     - four failing bench checks: a ``STATUS`` read mixing two reports, ``STATUS`` showing the core's state from before a ``cfg_rst_n``, commit busy cleared by a report from before a ``cfg_rst_n``, and the held status reloaded while it was taken (bench runs ``test=registers`` and ``test=core_reset``, commit 046851c)

@@ -41,7 +41,7 @@ Targets
 | boundary skew in flat timing | at most 50 ps between top and partition registers on boundary paths | 70 ps at SS and 54 ps at FF (a miss, signoff/pending); every loaded driver annotated, no endpoint unconstrained | `make check-flat-timing` on part-route-5 and top route-6 |
 | mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 19 of 20 on the RTL before the one-hot operand selects; top 25 of 30 (a miss, its five survivors change no output, see signoff/pending) and 17 of 20 | `signoff run` on part-route-5 (partition), and at the top on this landing's RTL |
 
-Known weaknesses of the bench: `test=short_slots` accepts the performance figures of any later slot once the next slot's DMRS has arrived, so the order of the reports is checked only through the latency bounds; its three-slot case rests on a tuned 900-cycle ingress hold, which nothing at the pins confirms; no run starts a slot while three slots still wait for weights (the outcome that doc/interface.rst gives for it, the oldest slot's figures dropped, is not exercised); and one-layer PRBs reach partitions 1 to 3 only in that run's fifth slot. No run makes the weight engine wait on the lanes before it writes a new slot's weights (doc/plan.rst), since a new slot's DMRS always queues behind the old slot's data, so that interlock is never exercised.
+Known weaknesses of the bench: `test=short_slots` accepts the performance figures of any later slot once the next slot's DMRS has arrived, so the order of the reports is checked only through the latency bounds; its three-slot case rests on a tuned 900-cycle ingress hold, which nothing at the pins confirms; no run starts a slot while three slots still wait for weights (the outcome that doc/interface.rst gives for it, the oldest slot's figures dropped, is not exercised); and one-layer PRBs reach partitions 1 to 3 only in that run's fifth slot. No run makes the weight engine wait on the lanes before it writes a new slot's weights (doc/plan.rst), since a new slot's DMRS always queues behind the old slot's data, so that interlock is never exercised. The ports cannot show in which cycle the core's status report arrives, so `test=registers` reads `STATUS` at four whole cycles around the slot start and checks only that each read is the old or the new word. Its check of commit busy after a late `cfg_rst_n` reaches the window of a report from before the reset only because the register port numbers its copies modulo 8 and a repeated one-PRB slot repeats its weight latency; a change to either moves the stimulus out of the window while the check stays valid. A held word that changes while it is taken is seen only by the crossing's assertions in the RTL, not at the ports, and the `cfg_rst_n` pulses of `test=cfg_reset` after commits cannot reach the settings crossing's window through the port timing, so they guard against a regression only.
 
 Known weaknesses of the own checks: the top's scan flush cannot see a fault that inverts the data inside every copy of the partition, since its four copies cancel it in each chain (`make check-scan-part` and the chain trace of the floorplan check do see it), and `make check-clock-pins` times the top with estimated parasitics, so it read 12 ps of imbalance on top route-6 where flat timing, on extracted parasitics, reads up to 70 ps of boundary skew.
 
