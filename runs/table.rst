@@ -266,6 +266,16 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not routed: the detailed route on 8 threads was stopped at the start of its third iteration (7,629 violations after the second)
      - not recorded
      - not recorded
+   * - part-route-12
+     - ceq_part
+     - clean checkout with M2 at 0.65 and M3 at 0.5 at global route, through detailed route; the engineering change's route was still running at the landing (runs/part-route-12.rst)
+     - +9.5 at global route; -6.0 routed and extracted (1 endpoint)
+     - 0.000 at global route; -0.006 routed and extracted
+     - +10.0 at global route; +4.7 routed and extracted
+     - 0 at global route (M2 62.5%, M3 58.8% of derated tracks)
+     - 0 after the detailed route (5 iterations, 1 h 46 min); 1,216 in the change's first incremental iteration
+     - 145,443 at global route
+     - 22,549.9 at global route (standard cells)
    * - part-rtl-1
      - ceq_part
      - synthesis with the register arrays mapped before it, and sign-off's rtl check on its netlist

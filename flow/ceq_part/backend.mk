@@ -59,11 +59,14 @@ $(PART_RESULTS)/5_3_fillcell.odb: $(PART)/route.stamp | $(PART_RESULTS)/5_1_grt.
 # long as the first detailed route). It writes 5_route.odb and 5_route.sdc, which finishing reads. Part-route-7 read
 # +10.1 ps of setup at global route and -71.2 ps once routed and extracted (42 endpoints behind the operand selects
 # of the weight engine's units), with 33 pins over their slew limit, so global route's estimate alone does not close it.
+# The incremental route still works through every tile of the partition: on part-route-12 it changed 16 cells and
+# took 31 min for its first iteration on 8 threads, at 47.8 GB, so the change routes on the detailed route's threads.
 $(PART_RESULTS)/5_route.odb: $(PART)/eco.stamp | $(PART_RESULTS)/5_3_fillcell.odb
 	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_measure ECO_PHASE=measure $(PART_ECO_ARGS)
-	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PHASE=change $(PART_ECO_ARGS) || \
-		$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_all ECO_PHASE=change \
-			ECO_REROUTE=all $(PART_ECO_ARGS)
+	$(ORFS_BACKEND) NUM_CORES=$(PART_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_PHASE=change $(PART_ECO_ARGS) || \
+		$(ORFS_BACKEND) NUM_CORES=$(PART_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_all \
+			ECO_PHASE=change ECO_REROUTE=all $(PART_ECO_ARGS)
 	test -s $@ && test -s $(PART_RESULTS)/5_route.sdc
 
 eco-part: $(PART_RESULTS)/5_route.odb

@@ -5,11 +5,11 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 ![placed top level](runs/images/ceq_top_place.png)
 
-The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-6.rst): the partition as routed in part-route-5, judged with the current RTL, ends SIGNOFF OPEN with 23 checks passed, and the top, routed against part-route-5's views in top route-6, ends SIGNOFF OPEN with 26 checks passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing, power, coverage, the bench and the mutation score passed at both levels in those runs; on the current RTL the top's mutation check catches 25 of 30 against 26, its five survivors listed in signoff/pending. What failed in those runs: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check (runs/part-rtl-1.rst); at the top, hold by 9.8 ps in the reorder buffer, 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels reads 70 ps of clock skew on its worst boundary path, against 50 ps. signoff/pending lists what is still open, each with its latest figure.
+The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-6.rst): the partition as routed in part-route-5, judged with the current RTL, ends SIGNOFF OPEN with 23 checks passed, and the top, routed against part-route-5's views in top route-6, ends SIGNOFF OPEN with 26 checks passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing, power, coverage, the bench and the mutation score passed at both levels in those runs; on the current RTL the top's mutation check catches 25 of 30 against 26, its five survivors listed in signoff/pending. What failed in those runs: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check (runs/part-rtl-1.rst); at the top, hold by 9.8 ps in the reorder buffer, 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels reads 70 ps of clock skew on its worst boundary path, against 50 ps. signoff/pending lists what is still open, each with its latest figure. The register port's status path has changed since those runs (doc/plan.rst, RTL freeze), so the top's layout and its sign-off figures are of the RTL before it; the top has not been laid out with the change.
 
-Since then the partition was routed again from a clean checkout (part-route-7 and part-route-8, runs/). Sign-off's rtl and clocks checks and every hold check pass on it; setup missed by 71.2 ps as first routed and by 45.3 ps after the engineering change on the routed database (flow/eco.tcl, every net routed again in 2 h 17 min), all behind the weight engine's operand selects, whose index bits drove about 500 loads each. The partition's whole `signoff run` on part-route-8 ended SIGNOFF FAIL with 20 checks passed, since the change wrote its database after an extraction that dropped the router's patches (routing, drc and lvs failed); the script now writes the database first. The operand selects are now registered one-hot (doc/plan.rst, RTL freeze), which took the partition from 142,770 to 136,034 cells at synthesis; nets over 80 loads are split at global route; the engineering change passes a routed level with no miss on without a second route; and the partition's detailed route runs on 14 threads. A clean build with these changes (runs/part-route-9.rst) finished global route with +9.8 ps of setup and +8.6 ps of hold, but with 81 pins over their slew limit behind one under-sized buffer of the new fanout repair (the flow now repairs slew again after it) and 156.8 ps of clock spread after the clock repeaters, which chained on upper nets of the tree; its detailed route, on 14 threads, was stopped halfway through its first iteration, at about the memory that 8 threads took. The next clean build (runs/part-route-10.rst) put clock repeaters on leaf nets only, and a larger driver on a tree net instead: no repeater was placed, the spread stayed at 83.5 ps, the last hold repair placed 4 buffers, and global route ended at +5.2 ps of setup, +10.0 ps of hold and no slew miss, in 1 h 03 min. Its detailed route on 14 threads took 1 h 14 min, 1 h 35 min and 1 h 13 min for its first three iterations (5,727 violations left), more than part-route-7's whole route on 8 threads, so the route is back on 8; it was stopped in its fourth iteration, so that the landing stayed inside the session. Routed again from the same global route on 8 threads (runs/part-route-11.rst), the router gave the same violations iteration for iteration, in 1 h 36 min and 2 h 37 min for the first two, so 14 threads take about two thirds of the time of 8 on this build machine, and the route is back on 14; M2 holds most of its violations while M4 to M6 are at 7 to 34% of their tracks, so global route now derates M2 and M3 further (0.65 and 0.5). The engineering change after the detailed route now routes again only the nets of the cells it changes, keeping the other nets' wires (tried on the flow's small example design only), and it is now a stage of the top's build as well. At the top (runs/top-trial-7.rst), leaf clock buffers move to their registers, the reorder buffer is repaired with 15 ps more hold uncertainty at global route, and the reset pins against inputs 30 ps early; these ran up to global route on top route-6's placement and have not been routed.
+The partition has been routed again from a clean checkout several times since (runs/part-route-7.rst to runs/part-route-12.rst). Part-route-8, after the engineering change on the routed database, is the last with a whole `signoff run`: setup missed by 45.3 ps behind the weight engine's operand selects, which are registered one-hot since, and its routing, drc and lvs failed because the change wrote its database after an extraction that dropped the router's patches, which the script no longer does. The latest clean build, part-route-12, with M2 and M3 derated to 0.65 and 0.5 of their tracks at global route, ended global route at +9.5 ps of setup and +10.0 ps of hold with no overflow, and its detailed route ended with no violation in 1 h 52 min on 14 threads. Extracted, it reads -6.0 ps of setup on one endpoint and +4.7 ps of hold. The engineering change then resized one cell and added 7 hold buffers, but its incremental route met 1,216 spacing violations on M1 and M2 across the partition in its first iteration (31 min on 8 threads), none of which the full route had left, and they did not fall in the second; the route was still running when this landing was made, so finishing, the partition's views, its sign-off and the whole top have not run on it. At the top (runs/top-trial-7.rst), leaf clock buffers move to their registers, the reorder buffer is repaired with 15 ps more hold uncertainty at global route, and the reset pins against inputs 30 ps early; these ran up to global route on top route-6's placement and have not been routed.
 
-`make signoff` has not yet run end to end from a clean checkout. With two detailed routes of the partition it took about 10 hours here; with one, the stage times of part-route-7 to part-route-10 add up to about 6.5 hours, and on the build machine in use since part-route-9 the partition's detailed route alone took 4 h 02 min for its first three iterations on 14 threads (part-route-10) and 4 h 13 min for its first two on 8 (part-route-11), which is more than one working session of the build machine, so a clean build is carried across sessions in a build folder that outlives them (each stage is redone only when its inputs change in content). Each partition detailed route peaked at 49 GB on 8 threads, so the machine needs swap beside its 48 GB (without swap the kernel stopped it after 68 minutes; with 24 GB of swap, added by hand, it finished in 2 h 39 min with no violation left). The partition is more than five times its planned size, which is why one detailed route fills the build machine.
+`make signoff` has not yet run end to end from a clean checkout. On the build machine of part-route-12 the partition took 3 h 13 min from synthesis to the end of its detailed route (6 min of synthesis, 21 min of placement, 7 min of clock tree, 37 min of global route, 1 h 52 min of detailed route), about half of what the earlier build machine took for the same stages. The engineering change, finishing, the views, both levels' sign-off runs and the top's flow follow it, so a clean build may be carried across sessions in a build folder that outlives them (each stage is redone only when its inputs change in content). The partition's detailed route peaks at 47 to 49 GB on 8 or 14 threads, so the machine needs swap beside its 48 GB (24 GB, added by hand). The partition is more than five times its planned size, which is why one detailed route fills the build machine.
 
 Targets
 -------
@@ -29,10 +29,10 @@ Targets
 | control outputs after reset | never unknown | none unknown | `make check-xprop` (Icarus, four-state) |
 | partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis of the frozen RTL (trial-3); 130,790 in sign-off's count, buffers and ties aside (part-route-5); 142,770 at synthesis and 150,609 routed before the one-hot selects (part-route-7); 136,034 at synthesis of the current RTL (part-route-9) | trial-3, `signoff run` on part-route-5, part-route-7, part-route-9 |
 | top cells | about 14,000 (sign-off bar 28,050) | 27,118 at synthesis, partitions aside; 25,248 in sign-off's count | top route-6 |
-| core_clk at SS, partition | placed WNS no worse than -62 ps; no negative slack after routing | +82.8 ps after detailed placement (trial-3); routed: -71.2 ps setup (42 endpoints) and hold met at every corner in sign-off's slack check (part-route-7); after the engineering change's second route -45.3 ps (60 endpoints), hold +8.4 ps, in sign-off's slack check (part-route-8) | trial-3, part-route-7, part-route-8 |
+| core_clk at SS, partition | placed WNS no worse than -62 ps; no negative slack after routing | +82.8 ps after detailed placement (trial-3); routed: -71.2 ps setup (42 endpoints) and hold met at every corner in sign-off's slack check (part-route-7); after the engineering change's second route -45.3 ps (60 endpoints), hold +8.4 ps, in sign-off's slack check (part-route-8); routed and extracted with the one-hot selects -6.0 ps on 1 endpoint and hold +4.7 ps, in the flow's own check before the engineering change (part-route-12) | trial-3, part-route-7, part-route-8, part-route-12 |
 | core_clk at SS, top | placed WNS no worse than -62 ps | +119.3 ps after placement; after routing no setup miss (+13.9 ps in the final report) and hold -9.8 ps at FF on 134 endpoints of the reorder buffer in sign-off's slack check | top route-6 |
 | SLVT share | at most 25% of cells | 15.4% (partition, part-route-7), 8.7% (top, route-6) after routing | `make check-floorplan-part`, `make check-floorplan-top` with CHECK_STAGE=6_final |
-| partition utilization | 52% within 2 points | 53.7% after detailed placement (part-route-6), 57.9% after routing (a miss) | `make check-floorplan-part CHECK_STAGE=6_final` on part-route-7 |
+| partition utilization | 52% within 2 points | 53.7% after detailed placement (part-route-6), 57.9% after routing (a miss); 58.4% at global route in part-route-12's summary | `make check-floorplan-part CHECK_STAGE=6_final` on part-route-7 |
 | outline | 2:1, long edge south | 695.5 x 347.8 um, channels 10.9 um | `make check-floorplan-top CHECK_STAGE=6_final` on top route-6 |
 | scan chains | every chain flushes | every chain flushes on the final netlists: the partition's 8 chains of 21,265 flops, and the top's 8 chains of 93,889 flops through the top's segment and u_part0 to u_part3 (12 minutes, the partition verilated once for its four instances) | `make check-scan-top CHECK_STAGE=6_final` on part-route-5 and top route-6 |
 | coverage | 90% of lines and of branches | 99.5% of lines, 99.0% of branches | `signoff run` (coverage) at the top, on this landing's RTL |
