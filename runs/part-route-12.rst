@@ -130,18 +130,31 @@ of the partition, and its first iteration found violations that the full route h
    [INFO DRT-0267] cpu time = 03:58:33, elapsed time = 00:31:11, memory = 45250.75 (MB), peak = 47815.45 (MB)
 
 The M1 and M2 spacing markers, 1,157 of them, lie far more widely than the 12 rerouted nets, so they come from the
-reloaded database itself, for example from pin access computed again in the new session against wires drawn with
-the first session's access points. This was not confirmed: the router writes its marker report only when it ends.
-The second iteration left about 1,180 at 80% of its tiles after 25 minutes, on 8 threads at 47 GB.
+reloaded database itself, most likely from pin access computed again in the new session, now with the other nets'
+wires in place, against wires drawn with the first session's access points. This was not confirmed, since the
+router writes its marker report only when it ends. The second iteration ended at 1,161 (435 on M1 and 720 on M2,
+31 min), and the third stopped 9 minutes in, 71 minutes into the route:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_frontend/residual_i\[6\]\[46\]$_DFF_P_/SI does not have access point
+       Completing 70% with 1161 violations.
+   Error: eco.tcl, 221 DRT-1231
+
+The scan input of a flop on a net that the change had not touched lost its last access point to the wires around
+it. The make recipe then started the change again with every signal net routed anew (ECO_REROUTE=all), on 8
+threads, which takes about as long as the first route; it was still running when this landing was made.
 
 What followed
 -------------
 
 - The change's route now runs on the detailed route's 14 threads (flow/ceq_part/backend.mk), since it works through
   the whole partition like the first route, at about the same memory.
-- The landing was made with the change's route still running, so finishing, the views, the partition's sign-off and
-  the top's flow have not run on this build. Whether the markers clear in later iterations, and where they lie, is
-  the next thing to read (reports/asap7/ceq_part/base/5_4_eco_drc.rpt once the route ends).
-- The clock split leaves a leaf driver far from the buffers that it splits off; a driver moved to the centre of its
+- Finishing, the views, the partition's sign-off and the top's flow have not run on this build.
+- The incremental route needs a repair for pins that lose their access points: destroying the wires of the nets of
+  such pins as well and routing again, up to a bound, before falling back to a full reroute. The setup and hold
+  margins at global route could also be raised so that a routed partition needs no change at all: this one missed by
+  6.0 ps on one endpoint after reading +9.5 ps at global route with a 10 ps margin.
+- The clock split leaves a leaf driver far from the buffers that it splits off. A driver moved to the centre of its
   groups, or a split only within reach of the driver, would remove the 64.7 ps pin at global route. It was within
-  the 55 ps used by the stage summary after routing, so it was left.
+  the 55 ps of the stage summary after routing, so it was left.
