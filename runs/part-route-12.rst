@@ -148,11 +148,13 @@ threads, which takes about as long as the first route; it was still running when
 What followed
 -------------
 
-- The change's route now runs on the detailed route's 14 threads (flow/ceq_part/backend.mk), since it works through
-  the whole partition like the first route, at about the same memory.
+- The partition's change now routes every signal net again (ECO_REROUTE=all, the path that part-route-8 took in
+  2 h 17 min on 8 threads) on the detailed route's 14 threads (flow/ceq_part/backend.mk), instead of trying the
+  incremental route first, since that route worked through the whole partition like a full one, left markers that
+  did not fall, and ended in an error.
 - Finishing, the views, the partition's sign-off and the top's flow have not run on this build.
-- The incremental route needs a repair for pins that lose their access points: destroying the wires of the nets of
-  such pins as well and routing again, up to a bound, before falling back to a full reroute. The setup and hold
+- An incremental route would need a repair for pins that lose their access points, destroying the wires of the nets
+  of such pins as well and routing again, and the cause of the spacing markers is not known. The setup and hold
   margins at global route could also be raised so that a routed partition needs no change at all: this one missed by
   6.0 ps on one endpoint after reading +9.5 ps at global route with a 10 ps margin.
 - The clock split leaves a leaf driver far from the buffers that it splits off. A driver moved to the centre of its

@@ -17,7 +17,8 @@ $(PART)/route.stamp: FORCE | $(PART)/cts.stamp
 # than alone, and a margin of 15 ps asked for 1,319 hold buffers on part-route-4, so the margin is 8 ps. Setup keeps
 # 10 ps for the second detailed route.
 PART_ECO_ARGS = ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_route ECO_STEM=5_4_eco ECO_SETUP_MARGIN=10 \
-	ECO_HOLD_MARGIN=8 ECO_CLOCK_SLEW=50 ECO_MAX_FANOUT=80 ECO_SUMMARY_TCL=$(CURDIR)/flow/ceq_part/summary.tcl
+	ECO_HOLD_MARGIN=8 ECO_CLOCK_SLEW=50 ECO_MAX_FANOUT=80 ECO_REROUTE=all \
+	ECO_SUMMARY_TCL=$(CURDIR)/flow/ceq_part/summary.tcl
 
 $(PART)/eco.stamp: FORCE | $(PART)/route.stamp
 	@echo "$(PART_ECO_ARGS)" | flow/stamp.sh $@ $(PART)/route.stamp flow/eco.tcl flow/hold_mend.tcl flow/clock_repeat.tcl \
@@ -54,19 +55,18 @@ $(PART_RESULTS)/5_3_fillcell.odb: $(PART)/route.stamp | $(PART_RESULTS)/5_1_grt.
 # Engineering change on the routed database, as a stage of the build (flow/eco.tcl): the first session extracts and
 # measures, and passes a routed partition with no setup, hold, slew or capacitance miss and no clock pin over
 # ECO_CLOCK_SLEW on unchanged; otherwise the second repairs setup, hold, slew and capacitance against the extracted
-# parasitics and routes the nets of the cells it changed again, keeping the other nets' wires. Should that
-# incremental route stop with an error, the change runs once more with every net routed again (ECO_REROUTE=all, as
-# long as the first detailed route). It writes 5_route.odb and 5_route.sdc, which finishing reads. Part-route-7 read
-# +10.1 ps of setup at global route and -71.2 ps once routed and extracted (42 endpoints behind the operand selects
-# of the weight engine's units), with 33 pins over their slew limit, so global route's estimate alone does not close it.
-# The incremental route still works through every tile of the partition: on part-route-12 it changed 16 cells and
-# took 31 min for its first iteration on 8 threads, at 47.8 GB, so the change routes on the detailed route's threads.
+# parasitics and routes every signal net again (ECO_REROUTE=all, as long as the first detailed route). It writes
+# 5_route.odb and 5_route.sdc, which finishing reads. Part-route-7 read +10.1 ps of setup at global route and -71.2 ps
+# once routed and extracted (42 endpoints behind the operand selects of the weight engine's units), with 33 pins over
+# their slew limit, so global route's estimate alone does not close it.
+# The partition's change does not route incrementally. On part-route-12 the incremental route of 16 changed cells
+# worked through every tile, found 1,216 M1 and M2 spacing markers that the first route had not left, still 1,161
+# after its second iteration, and stopped 71 minutes in on a pin without access point (DRT-1231). The change routes
+# on the detailed route's threads.
 $(PART_RESULTS)/5_route.odb: $(PART)/eco.stamp | $(PART_RESULTS)/5_3_fillcell.odb
 	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_measure ECO_PHASE=measure $(PART_ECO_ARGS)
 	$(ORFS_BACKEND) NUM_CORES=$(PART_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_PHASE=change $(PART_ECO_ARGS) || \
-		$(ORFS_BACKEND) NUM_CORES=$(PART_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_all \
-			ECO_PHASE=change ECO_REROUTE=all $(PART_ECO_ARGS)
+		ECO_PHASE=change $(PART_ECO_ARGS)
 	test -s $@ && test -s $(PART_RESULTS)/5_route.sdc
 
 eco-part: $(PART_RESULTS)/5_route.odb
