@@ -7,6 +7,10 @@ part-route-11's second half: global route derates M2 to 0.65 of its tracks, M3 t
 detailed route runs on 14 threads. The register port changes of this landing are top-level RTL and do not reach
 this build.
 
+The picture runs/images/ceq_part_route12.png shows the routed database with its fill cells (5_3_fillcell.odb), each
+unit's cells in a colour of its own (flow/save_image.tcl): the weight engine in green, the input buffer in yellow,
+the front end in cyan, the covariance accumulator in magenta and the lanes and return in red, below the five RAMs.
+
 Stage times
 -----------
 
