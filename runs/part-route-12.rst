@@ -8,8 +8,8 @@ detailed route runs on 14 threads. The register port changes of this landing are
 this build.
 
 The picture runs/images/ceq_part_route12.png shows the routed database with its fill cells (5_3_fillcell.odb), each
-unit's cells in a colour of its own (flow/save_image.tcl): the weight engine in green, the input buffer in yellow,
-the front end in cyan, the covariance accumulator in magenta and the lanes and return in red, below the five RAMs.
+unit's cells highlighted in a colour of its own (flow/save_image.tcl), with the five RAMs across the north. The
+largest region, below the RAMs, is the weight engine's, which holds 83,084 of the cells at synthesis.
 
 Stage times
 -----------
