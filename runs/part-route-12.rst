@@ -147,7 +147,7 @@ router writes its marker report only when it ends. The second iteration ended at
 
 The scan input of a flop on a net that the change had not touched lost its last access point to the wires around
 it. The make recipe then started the change again with every signal net routed anew (ECO_REROUTE=all), on 8
-threads, which takes about as long as the first route; it was still running when this landing was made.
+threads, which takes about as long as the first route, so it was stopped unfinished to keep the landing inside the session.
 
 What followed
 -------------

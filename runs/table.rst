@@ -268,7 +268,7 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not recorded
    * - part-route-12
      - ceq_part
-     - clean checkout with M2 at 0.65 and M3 at 0.5 at global route, through detailed route; the engineering change's route was still running at the landing (runs/part-route-12.rst)
+     - clean checkout with M2 at 0.65 and M3 at 0.5 at global route, through detailed route; the engineering change's incremental route stopped on DRT-1231, and its full reroute was stopped unfinished (runs/part-route-12.rst)
      - +9.5 at global route; -6.0 routed and extracted (1 endpoint)
      - 0.000 at global route; -0.006 routed and extracted
      - +10.0 at global route; +4.7 routed and extracted
