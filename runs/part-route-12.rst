@@ -133,10 +133,20 @@ of the partition, and its first iteration found violations that the full route h
    eolKeepOut           0      6      0      0      9      0      3
    [INFO DRT-0267] cpu time = 03:58:33, elapsed time = 00:31:11, memory = 45250.75 (MB), peak = 47815.45 (MB)
 
-The M1 and M2 spacing markers, 1,157 of them, lie far more widely than the 12 rerouted nets, so they come from the
-reloaded database itself, most likely from pin access computed again in the new session, now with the other nets'
-wires in place, against wires drawn with the first session's access points. This was not confirmed, since the
-router writes its marker report only when it ends. The second iteration ended at 1,161 (435 on M1 and 720 on M2,
+The M1 and M2 spacing markers, 1,157 of them, come from the reloaded database itself, not from the change. A probe
+outside the build read the routed database (5_3_fillcell.odb) in a session of its own, changed nothing, and ran
+the same incremental global and detailed route on 14 threads. Its first iteration took 21 min 41 s and found
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1317.
+   Viol/Layer          M1     M2     M3
+   Metal Spacing      596    720      1
+
+The likely cause is pin access, computed again in the new session with every net's wires in place (745 unique
+instance patterns against 704 in the change's session), against wires drawn to the first session's access points.
+Where the markers lie was not read, since the router writes its marker report only when it ends and the probe was
+stopped in its second iteration. The second iteration ended at 1,161 (435 on M1 and 720 on M2,
 31 min), and the third stopped 9 minutes in, 71 minutes into the route:
 
 .. code-block:: text
@@ -157,8 +167,8 @@ What followed
   incremental route first, since that route worked through the whole partition like a full one, left markers that
   did not fall, and ended in an error.
 - Finishing, the views, the partition's sign-off and the top's flow have not run on this build.
-- An incremental route would need a repair for pins that lose their access points, destroying the wires of the nets
-  of such pins as well and routing again, and the cause of the spacing markers is not known. The setup and hold
+- An incremental route of this partition would need the first route's access points, or a repair of the pins that
+  lose theirs, and the markers of a plain reload would have to be placed first. The setup and hold
   margins at global route could also be raised so that a routed partition needs no change at all: this one missed by
   6.0 ps on one endpoint after reading +9.5 ps at global route with a 10 ps margin.
 - The clock split leaves a leaf driver far from the buffers that it splits off. A driver moved to the centre of its
