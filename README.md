@@ -7,7 +7,7 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-6.rst): the partition as routed in part-route-5, judged with the current RTL, ends SIGNOFF OPEN with 23 checks passed, and the top, routed against part-route-5's views in top route-6, ends SIGNOFF OPEN with 26 checks passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing, power, coverage, the bench and the mutation score passed at both levels in those runs; on the current RTL the top's mutation check catches 25 of 30 against 26, its five survivors listed in signoff/pending. What failed in those runs: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check (runs/part-rtl-1.rst); at the top, hold by 9.8 ps in the reorder buffer, 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels reads 70 ps of clock skew on its worst boundary path, against 50 ps. signoff/pending lists what is still open, each with its latest figure. The register port's status path has changed since those runs (doc/plan.rst, RTL freeze), so the top's layout and its sign-off figures are of the RTL before it; the top has not been laid out with the change.
 
-The partition has been routed again from a clean checkout several times since (runs/part-route-7.rst to runs/part-route-12.rst). Part-route-8, after the engineering change on the routed database, is the last with a whole `signoff run`: setup missed by 45.3 ps behind the weight engine's operand selects, which are registered one-hot since, and its routing, drc and lvs failed because the change wrote its database after an extraction that dropped the router's patches, which the script no longer does. The latest clean build, part-route-12, with M2 and M3 derated to 0.65 and 0.5 of their tracks at global route, ended global route at +9.5 ps of setup and +10.0 ps of hold with no overflow, and its detailed route ended with no violation in 1 h 52 min on 14 threads. Extracted, it reads -6.0 ps of setup on one endpoint and +4.7 ps of hold. The engineering change then resized one cell and added 7 hold buffers, but its incremental route met 1,216 spacing violations on M1 and M2 across the partition in its first iteration (31 min on 8 threads), none of which the full route had left, 1,161 after the second, and stopped 71 minutes in on a flop's scan pin that had lost its access point (DRT-1231). The change then started again with every net routed anew, which was stopped unfinished since it could not end inside the session, so finishing, the partition's views, its sign-off and the whole top have not run on this build. The partition's change now routes every net again from the start, on 14 threads. At the top (runs/top-trial-7.rst), leaf clock buffers move to their registers, the reorder buffer is repaired with 15 ps more hold uncertainty at global route, and the reset pins against inputs 30 ps early; these ran up to global route on top route-6's placement and have not been routed.
+The partition has been routed again from a clean checkout several times since (runs/part-route-7.rst to runs/part-route-12.rst). Part-route-8, after the engineering change on the routed database, is the last with a whole `signoff run`: setup missed by 45.3 ps behind the weight engine's operand selects, which are registered one-hot since, and its routing, drc and lvs failed because the change wrote its database after an extraction that dropped the router's patches, which the script no longer does. The latest clean build, part-route-12, with M2 and M3 derated to 0.65 and 0.5 of their tracks at global route, ended global route at +9.5 ps of setup and +10.0 ps of hold with no overflow, and its detailed route ended with no violation in 1 h 52 min on 14 threads. Extracted, it reads -6.0 ps of setup on one endpoint and +4.7 ps of hold. The engineering change then resized one cell and added 7 hold buffers, but its incremental route met 1,216 spacing violations on M1 and M2 across the partition in its first iteration (31 min on 8 threads), none of which the full route had left and about as many as a plain reload of the routed database gives, 1,161 after the second, and stopped 71 minutes in on a flop's scan pin that had lost its access point (DRT-1231). The change then started again with every net routed anew, which was stopped unfinished since it could not end inside the session, so finishing, the partition's views, its sign-off and the whole top have not run on this build. The partition's change now routes every net again from the start, on 14 threads. At the top (runs/top-trial-7.rst), leaf clock buffers move to their registers, the reorder buffer is repaired with 15 ps more hold uncertainty at global route, and the reset pins against inputs 30 ps early; these ran up to global route on top route-6's placement and have not been routed.
 
 `make signoff` has not yet run end to end from a clean checkout. On the build machine of part-route-12 the partition took 3 h 13 min from synthesis to the end of its detailed route (6 min of synthesis, 21 min of placement, 7 min of clock tree, 37 min of global route, 1 h 52 min of detailed route), about half of what the earlier build machine took for the same stages. The engineering change, finishing, the views, both levels' sign-off runs and the top's flow follow it, so a clean build may be carried across sessions in a build folder that outlives them (each stage is redone only when its inputs change in content). The partition's detailed route peaks at 47 to 49 GB on 8 or 14 threads, so the machine needs swap beside its 48 GB (24 GB, added by hand). The partition is more than five times its planned size, which is why one detailed route fills the build machine.
 
