@@ -50,7 +50,7 @@ The runs are listed in runs/table.rst. Figures that rest on the fakeram views (t
 Use
 ---
 
-The test command is `make ci`. It runs the model's quality test, the project's own checks on their bad inputs, the four-state RTL run, the partition's flow through placement with its checks, the floorplan check, the top's synthesis with the withdrawn-shape check and its early sign-off, the sign-off command's lock, design and bench checks at both levels, coverage and the mutation check at the top (whose draw covers the partitions' RTL too), and the partition's early sign-off, and ends with a line of passed and failed steps. `bash .ci/run` installs what it needs and runs it. It took 65 minutes (3,875 s) at the previous landing, against the 20 aimed at, because synthesis and placement of the 136,000-cell partition take about an hour even beside the other steps (14 and 54 minutes in part-route-9's clean build).
+The test command is `make ci`. It runs the model's quality test, the project's own checks on their bad inputs, the four-state RTL run, the partition's flow through placement with its checks, the floorplan check, the top's synthesis with the withdrawn-shape check and its early sign-off, the sign-off command's lock, design and bench checks at both levels, coverage and the mutation check at the top (whose draw covers the partitions' RTL too), and the partition's early sign-off, and ends with a line of passed and failed steps. `bash .ci/run` installs what it needs and runs it. It took 34 minutes (2,036 s) at the previous landing, against the 20 aimed at; the partition's synthesis and global placement, which run beside the other steps, took 17 minutes of it in part-route-12's clean build.
 
 | target | what it does |
 | --- | --- |
