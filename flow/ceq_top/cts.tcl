@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
 
+# clones of clock gates that the tree builder left without an input
+source [file join [file dirname [info script]] clone_mend.tcl]
+
 # the fanout limit that flow/ceq_top/cts_prepare.tcl set for the tree builder is lifted
 set_max_fanout 100000 [current_design]
 

@@ -40,7 +40,7 @@ $(TOP_HOME)/place.stamp: FORCE | $(TOP_HOME)/floorplan.stamp
 		flow/ceq_top/strip_report.tcl
 
 $(TOP_HOME)/cts.stamp: FORCE | $(TOP_HOME)/place.stamp $(PART_VIEWS)/ceq_part.lef
-	@echo "$(PART_INSERTION)" | flow/stamp.sh $@ $(TOP_HOME)/place.stamp flow/ceq_top/cts_prepare.tcl flow/ceq_top/cts.tcl flow/ceq_top/leaf_move.tcl \
+	@echo "$(PART_INSERTION)" | flow/stamp.sh $@ $(TOP_HOME)/place.stamp flow/ceq_top/cts_prepare.tcl flow/ceq_top/cts.tcl flow/ceq_top/clone_mend.tcl flow/ceq_top/leaf_move.tcl \
 		flow/ceq_top/clock_procs.tcl flow/ceq_top/clock_balance.tcl flow/ceq_top/clock_report.tcl flow/scan_reorder.tcl flow/ceq_top/scan_order.tcl \
 		flow/clock_split.tcl flow/clock_repeat.tcl flow/hold_mend.tcl \
 		$(PART_VIEWS)/ceq_part.lef $(PART_VIEWS)/ceq_part_slow.lib $(PART_VIEWS)/ceq_part_fast.lib
