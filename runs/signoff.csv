@@ -2,18 +2,18 @@ name,figure,value
 ceq_part,bench_cycles_per_subcarrier,8.21
 ceq_part,bench_weight_cycles_per_prb,430
 ceq_part,bench_weight_latency_cycles,26574
-ceq_part,cell_area_um2,21666.6
-ceq_part,core_area_um2,45109.9
-ceq_part,die_area_um2,46109.3
+ceq_part,cell_area_um2,22550.6
+ceq_part,core_area_um2,44174.6
+ceq_part,die_area_um2,45183.5
 ceq_part,excepted_endpoints,0
 ceq_part,exceptions,4
-ceq_part,hold_slack_ns,-0.010523
+ceq_part,hold_slack_ns,0.006598
 ceq_part,period_ns,1.25
-ceq_part,power_mw,51.5495
-ceq_part,setup_slack_ns,-0.002614
-ceq_part,synth_cells,142798
+ceq_part,power_mw,51.7259
+ceq_part,setup_slack_ns,0.012166
+ceq_part,synth_cells,136034
 ceq_part,timed_endpoints,86122
-ceq_part,wire_length_um,975686
+ceq_part,wire_length_um,990999
 ceq_top,bench_cycles_per_subcarrier,8.21
 ceq_top,bench_weight_cycles_per_prb,430
 ceq_top,bench_weight_latency_cycles,26574
