@@ -276,6 +276,16 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - 0 after the detailed route (5 iterations, 1 h 46 min); 1,216 in the change's first incremental iteration
      - 145,443 at global route
      - 22,549.9 at global route (standard cells)
+   * - part-route-13
+     - ceq_part
+     - part-route-12's routed database continued: engineering change routing every net again, finishing, views and the whole sign-off run (runs/part-route-13.rst)
+     - +12.2 in sign-off's slack check
+     - 0.000 in sign-off's slack check
+     - +6.6 at FF in sign-off's slack check
+     - 0 at global route (part-route-12's)
+     - 0 after the change's route (12 iterations, 2 h 38 min); drc and lvs passed in sign-off
+     - 145,450 after the change
+     - 22,550.6 (standard cells)
    * - part-rtl-1
      - ceq_part
      - synthesis with the register arrays mapped before it, and sign-off's rtl check on its netlist
