@@ -1,0 +1,87 @@
+Top level with the register port's status change, against part-route-13's views (top route-7)
+==============================================================================================
+
+The top's part of ``make signoff NUM_CORES=8`` in the clean clone at commit ea42795, then ``make final-top
+NUM_CORES=8`` there at commit 1eda603 after its clock tree stage had stopped. It is the first layout of the RTL
+with the register port's status change (doc/plan.rst, RTL freeze), against the routed views of part-route-13, and
+the first run of the top's flow on this build machine and its OpenROAD. The top's synthesis is the one made for the
+previous landing's checks from the same RTL.
+
+Floorplan, placement and clock tree
+-----------------------------------
+
+The floorplan took 29 s, global placement 3 min 39 s, resizing and detailed placement 2 min 17 s. Placement ended
+at +111.0 ps of setup with 32,711 standard cells (10.0% SLVT), and utilization 79.9% in the stage's summary.
+
+The first clock tree stage stopped in its clock report (flow/ceq_top/clock_report.tcl) with ``invalid command name
+"NULL"``. A probe run of the same stage outside the build traced it: the tree builder now clones clock gates whose
+registers lie apart (``clone_1_`` ahead of the original's name, a net ``clonenet_1_...`` for the clone's output).
+It cloned 7 of the reorder buffer's 12 hold gates, 32 registers a clone, and left the clock input of 3 of them,
+``u_rob/g_bank[2].g_hold[0..2]``, unconnected; the probe saw them so at the start of the stage's post-tree hook,
+straight after ``clock_tree_synthesis``. The report walked up from those registers to a clock port and met the missing net. Had it not
+stopped, 96 registers would have gone unclocked into routing.
+
+flow/ceq_top/clone_mend.tcl now runs first in the stage's hook: each input of a clone without a net takes the net
+of the same pin of its original (the three clones took ``clknet_3_2__leaf_clock_trunk_37_net``), and a missing
+original or net stops the stage. With it the stage ran in 4 min 29 s. Its clock report (4_cts_clock.rpt):
+
+.. code-block:: text
+
+   core_clk arrival at 8438 top registers, latest, ps
+   corner     mean    least     most   spread
+   slow     1132.9   1083.9   1237.9    154.1
+   fast      681.7    656.9    752.4     95.5
+
+   partition corner      pin  registers   off mean   boundary    least     most
+   u_part0  slow      656.2     1108.9      -24.0        351    -39.1     -5.6
+   u_part1  slow      679.3     1132.0       -0.8        344    -13.9     17.7
+   u_part2  slow      668.7     1121.4      -11.4        344    -26.6      6.9
+   u_part3  slow      682.0     1134.7        1.8        344    -15.0     30.4
+
+The registers' spread at the slow corner is 154.1 ps, against 89.2 ps in top route-6. The tree builder built no
+tree below the three clones that had no clock; the split of slow clock nets later buffered their outputs. The
+cause of the wider spread was not traced. Repair after
+the tree inserted 3,535 hold buffers (top route-6: 899 from flow/hold_mend.tcl after repair_timing stopped), and
+none stayed under the 10 ps margin.
+
+Global route
+------------
+
+No overflow, 539,849 um of wire, 10.7 minutes with its repair: 38 buffers for 36 slew violations and 1,265 more
+hold buffers. Summary (5_1_grt_summary.rpt): setup 0.0 ps (repaired to a margin of 0), hold +10.0 ps, 38,628
+standard cells, no pin over its slew or capacitance limit, and 3 clock pins over 55 ps: the input of the first
+cfg_clk buffer after its port (90.2 ps) and two buffers of the core clock's repeater chains, ``clkrepeat_2/A``
+(129.4 ps) and ``clksplit_20/A`` (76.2 ps), none of them a register's clock pin.
+
+Detailed route and engineering change
+-------------------------------------
+
+The detailed route ended with no violation in 1 h 18 min 27 s on 8 threads (13,038 after the first iteration,
+1,850 after the second, 1,251 after the third), peak 12.6 GB, beside the partition's second whole sign-off run.
+The change's measuring session on the extracted parasitics (5_4_eco_before_summary.rpt):
+
+.. code-block:: text
+
+   worst setup slack 24.3 ps
+   worst hold slack -4.4 ps
+   total negative hold slack -22.7 ps
+   failing hold endpoints 11
+   clock pins 13291, worst slew 107.4 ps, 10 over 55 ps
+
+The changing session added, moved, resized or removed 93 cells and took the wires off 114 nets. Its incremental
+route stopped on a pin that had lost its access point, as the partition's had in part-route-12:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_rob/g_bank\[1\].g_side\[15\].entry\[7\]$_DFF_P_/SE does not have access point
+
+The recipe then started the change again with every net routed anew (5_4_eco_all), which was stopped after 10
+minutes to land inside the session. Finishing, the top's views, its sign-off and flat timing have not run on this
+layout; the build folder keeps every stage up to the detailed route.
+
+What followed
+-------------
+
+- The next build runs on from the routed top (5_3_fillcell.odb): the change, now routing every net again after the
+  incremental route's error, finishing, and the whole sign-off run of the top.
+- The 10 clock pins over 55 ps and the 154 ps spread of the top registers' clock arrivals were not traced.

@@ -5,11 +5,13 @@ Mousebird-CEQ is the uplink channel estimator and MMSE-IRC equalizer of one 100 
 
 ![placed top level](runs/images/ceq_top_place.png)
 
-The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons). Both levels have a routed database, GDS and a whole `signoff run` on it (runs/signoff-route-6.rst): the partition as routed in part-route-5, judged with the current RTL, ends SIGNOFF OPEN with 23 checks passed, and the top, routed against part-route-5's views in top route-6, ends SIGNOFF OPEN with 26 checks passed. Equivalence with the synthesized netlist, lvs, drc, static IR, crossings, routing, power, coverage, the bench and the mutation score passed at both levels in those runs; on the current RTL the top's mutation check catches 25 of 30 against 26, its five survivors listed in signoff/pending. What failed in those runs: at the partition, slack by 2.6 ps (setup) and 10.5 ps (hold), 5 clock pins over the clock slew limit, one constant net over the slew limit, its size, and the RTL check (runs/part-rtl-1.rst); at the top, hold by 9.8 ps in the reorder buffer, 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels reads 70 ps of clock skew on its worst boundary path, against 50 ps. signoff/pending lists what is still open, each with its latest figure. The register port's status path has changed since those runs (doc/plan.rst, RTL freeze), so the top's layout and its sign-off figures are of the RTL before it; the top has not been laid out with the change.
+The design is not signed off. The RTL and the testbench are complete and pass at both levels, and the RTL is frozen (doc/plan.rst, RTL freeze, with the changes made since and their reasons).
 
-The partition has been routed again from a clean checkout several times since (runs/part-route-7.rst to runs/part-route-12.rst). Part-route-8, after the engineering change on the routed database, is the last with a whole `signoff run`: setup missed by 45.3 ps behind the weight engine's operand selects, which are registered one-hot since, and its routing, drc and lvs failed because the change wrote its database after an extraction that dropped the router's patches, which the script no longer does. The latest clean build, part-route-12, with M2 and M3 derated to 0.65 and 0.5 of their tracks at global route, ended global route at +9.5 ps of setup and +10.0 ps of hold with no overflow, and its detailed route ended with no violation in 1 h 52 min on 14 threads. Extracted, it reads -6.0 ps of setup on one endpoint and +4.7 ps of hold. The engineering change then resized one cell and added 7 hold buffers, but its incremental route met 1,216 spacing violations on M1 and M2 across the partition in its first iteration (31 min on 8 threads), none of which the full route had left and about as many as a plain reload of the routed database gives, 1,161 after the second, and stopped 71 minutes in on a flop's scan pin that had lost its access point (DRT-1231). The change then started again with every net routed anew, which was stopped unfinished since it could not end inside the session, so finishing, the partition's views, its sign-off and the whole top have not run on this build. The partition's change now routes every net again from the start, on 14 threads. At the top (runs/top-trial-7.rst), leaf clock buffers move to their registers, the reorder buffer is repaired with 15 ps more hold uncertainty at global route, and the reset pins against inputs 30 ps early; these ran up to global route on top route-6's placement and have not been routed.
+The partition, routed in part-route-13 (runs/part-route-13.rst) from a clean checkout, passes its whole `signoff run` except its size: 125,241 cells in sign-off's count against the bar of 52,050, which signoff/pending keeps open. Setup (+12.2 ps at SS), hold (+6.6 ps at FF), routing, drc, lvs, equivalence with the synthesized netlist, static IR (0.53%), crossings, power, coverage, the bench and the mutation score (28 of 30) passed there. Its first whole run ended SIGNOFF FAIL only because four pending rows had nothing left under them (removed since) and the recorded figures predated it (renewed). A second whole run, with those changes, ended SIGNOFF FAIL on the rtl check, which the first had passed: it found 200 of 21,485 registers whose next states differ from the RTL (u_engine.loaded_entry[39] and the start_im registers of the weight engine's unit 0 first) on the same netlist; this was not traced and is open in signoff/pending. Its utilization after routing, 58.4% against the specification's 52%, is open in signoff/pending too.
 
-`make signoff` has not yet run end to end from a clean checkout. On the build machine of part-route-12 the partition took 3 h 13 min from synthesis to the end of its detailed route (6 min of synthesis, 21 min of placement, 7 min of clock tree, 37 min of global route, 1 h 52 min of detailed route), about half of what the earlier build machine took for the same stages. The engineering change, finishing, the views, both levels' sign-off runs and the top's flow follow it, so a clean build may be carried across sessions in a build folder that outlives them (each stage is redone only when its inputs change in content). The partition's detailed route peaks at 47 to 49 GB on 8 or 14 threads, so the machine needs swap beside its 48 GB (24 GB, added by hand). The partition is more than five times its planned size, which is why one detailed route fills the build machine.
+The top has not been signed off with the register port's status change (doc/plan.rst, RTL freeze). Its last whole `signoff run` is of top route-6 (runs/signoff-route-6.rst), on the RTL before that change and against part-route-5's views: SIGNOFF OPEN with 26 checks passed, failing hold by 9.8 ps in the reorder buffer, 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels on part-route-5 and top route-6 reads 70 ps of clock skew on its worst boundary path, against 50 ps. Top route-7 (runs/top-route-7.rst) lays out the current RTL against part-route-13's views, with the reorder buffer's hold repaired at global route with 15 ps more uncertainty, leaf clock buffers moved to their registers, and an engineering change on the routed top for what hold repair leaves; it is routed with no violation, and extracted it reads +24.3 ps of setup and -4.4 ps of hold on 11 endpoints, with 10 clock pins over 55 ps; its engineering change's incremental route stopped on a pin without access point (DRT-1231) and its full reroute has not run, so finishing and the top's sign-off have not run on it. The tree builder of this build machine's OpenROAD clones clock gates and left three clones without a clock, which flow/ceq_top/clone_mend.tcl now connects. signoff/pending lists what is still open, each with its latest figure.
+
+`make signoff` has not yet run end to end from a clean checkout in one session. On the current build machine the partition takes 3 h 13 min from synthesis to the end of its detailed route (part-route-12) and 3 h 05 min more for the engineering change, which routes every net again, finishing and its views (part-route-13); the top's flow and both levels' sign-off runs follow. A clean build is therefore carried across sessions in a build folder that outlives them (each stage is redone only when its inputs change in content). The partition's detailed route peaks at 47 to 49 GB on 8 or 14 threads, so the machine needs swap beside its 48 GB (24 GB, added by hand). The partition is more than five times its planned size, which is why one detailed route fills the build machine.
 
 Targets
 -------
@@ -27,19 +29,19 @@ Targets
 | receiver gain of single slots | within 0.5 dB, each slot with its own channel | missed at 4 layers: down to -0.85 dB at 10 dB and -0.55 dB at 15 dB without an interferer, and -2.46 dB at 10 dB with the concentrated interferer (worst of 48 slots), where the means are -0.15 to -0.42 dB | `make quality` |
 | residual covariance | stored diagonal equal to 3/64 of the injected noise variance | within 4 standard errors at 1 and 4 layers, band edges included | `make quality` |
 | control outputs after reset | never unknown | none unknown | `make check-xprop` (Icarus, four-state) |
-| partition cells | about 26,000 (sign-off bar 52,050) | 142,798 at synthesis of the frozen RTL (trial-3); 130,790 in sign-off's count, buffers and ties aside (part-route-5); 142,770 at synthesis and 150,609 routed before the one-hot selects (part-route-7); 136,034 at synthesis of the current RTL (part-route-9) | trial-3, `signoff run` on part-route-5, part-route-7, part-route-9 |
+| partition cells | about 26,000 (sign-off bar 52,050) | 136,034 at synthesis of the current RTL and 125,241 in sign-off's count, buffers and ties aside (a miss, signoff/pending); 142,798 at synthesis of the frozen RTL before the one-hot operand selects (trial-3) | `signoff run` on part-route-13, trial-3 |
 | top cells | about 14,000 (sign-off bar 28,050) | 27,118 at synthesis, partitions aside; 25,248 in sign-off's count | top route-6 |
-| core_clk at SS, partition | placed WNS no worse than -62 ps; no negative slack after routing | +82.8 ps after detailed placement (trial-3); routed: -71.2 ps setup (42 endpoints) and hold met at every corner in sign-off's slack check (part-route-7); after the engineering change's second route -45.3 ps (60 endpoints), hold +8.4 ps, in sign-off's slack check (part-route-8); routed and extracted with the one-hot selects -6.0 ps on 1 endpoint and hold +4.7 ps, in the flow's own check before the engineering change (part-route-12) | trial-3, part-route-7, part-route-8, part-route-12 |
+| core_clk at SS, partition | placed WNS no worse than -62 ps; no negative slack after routing | +82.8 ps after detailed placement (trial-3); routed: -71.2 ps setup (42 endpoints) and hold met at every corner in sign-off's slack check (part-route-7); after the engineering change's second route -45.3 ps (60 endpoints), hold +8.4 ps, in sign-off's slack check (part-route-8); routed and extracted with the one-hot selects -6.0 ps on 1 endpoint and hold +4.7 ps before the engineering change (part-route-12); after the change's route of every net +12.2 ps setup at SS and +6.6 ps hold at FF in sign-off's slack check (part-route-13) | trial-3, part-route-7, part-route-8, part-route-12, part-route-13 |
 | core_clk at SS, top | placed WNS no worse than -62 ps | +119.3 ps after placement; after routing no setup miss (+13.9 ps in the final report) and hold -9.8 ps at FF on 134 endpoints of the reorder buffer in sign-off's slack check | top route-6 |
 | SLVT share | at most 25% of cells | 15.4% (partition, part-route-7), 8.7% (top, route-6) after routing | `make check-floorplan-part`, `make check-floorplan-top` with CHECK_STAGE=6_final |
-| partition utilization | 52% within 2 points | 53.7% after detailed placement (part-route-6), 57.9% after routing (a miss); 58.4% at global route in part-route-12's summary | `make check-floorplan-part CHECK_STAGE=6_final` on part-route-7 |
+| partition utilization | 52% within 2 points | 53.7% after detailed placement (part-route-6), 57.9% after routing (a miss, part-route-7); 58.4% after routing in sign-off's figures (part-route-13) | `make check-floorplan-part CHECK_STAGE=6_final` on part-route-7, `signoff run` on part-route-13 |
 | outline | 2:1, long edge south | 695.5 x 347.8 um, channels 10.9 um | `make check-floorplan-top CHECK_STAGE=6_final` on top route-6 |
 | scan chains | every chain flushes | every chain flushes on the final netlists: the partition's 8 chains of 21,265 flops, and the top's 8 chains of 93,889 flops through the top's segment and u_part0 to u_part3 (12 minutes, the partition verilated once for its four instances) | `make check-scan-top CHECK_STAGE=6_final` on part-route-5 and top route-6 |
 | coverage | 90% of lines and of branches | 99.5% of lines, 99.0% of branches | `signoff run` (coverage) at the top, on this landing's RTL |
 | skew at the partition pins | at most 50 ps against the top's boundary registers | partition pins within 21 ps (SS) and 18 ps (FF) of each other, each within 12 ps of the top registers' mean less the partition's insertion delay; this check times the top with estimated parasitics | `make check-clock-pins` on top route-6 |
-| static IR drop | at most 1.0% in the partition, 2.0% at the top | 0.55% (partition), 0.78% (top) | `signoff run` (ir) on part-route-5 and top route-6 |
+| static IR drop | at most 1.0% in the partition, 2.0% at the top | 0.53% (partition), 0.78% (top) | `signoff run` (ir) on part-route-13 and top route-6 |
 | boundary skew in flat timing | at most 50 ps between top and partition registers on boundary paths | 70 ps at SS and 54 ps at FF (a miss, signoff/pending); every loaded driver annotated, no endpoint unconstrained | `make check-flat-timing` on part-route-5 and top route-6 |
-| mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 19 of 20 on the RTL before the one-hot operand selects; top 25 of 30 (a miss, its five survivors change no output, see signoff/pending) and 17 of 20 | `signoff run` on part-route-5 (partition), and at the top on this landing's RTL |
+| mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 19 of 20; top 25 of 30 (a miss, its five survivors change no output, see signoff/pending) and 17 of 20 | `signoff run` on part-route-13 (partition), and at the top on the current RTL |
 
 Known weaknesses of the bench: `test=short_slots` accepts the performance figures of any later slot once the next slot's DMRS has arrived, so the order of the reports is checked only through the latency bounds; its three-slot case rests on a tuned 900-cycle ingress hold, which nothing at the pins confirms; no run starts a slot while three slots still wait for weights (the outcome that doc/interface.rst gives for it, the oldest slot's figures dropped, is not exercised); and one-layer PRBs reach partitions 1 to 3 only in that run's fifth slot. No run makes the weight engine wait on the lanes before it writes a new slot's weights (doc/plan.rst), since a new slot's DMRS always queues behind the old slot's data, so that interlock is never exercised. The ports cannot show in which cycle the core's status report arrives, so `test=registers` reads `STATUS` at four whole cycles around the slot start and checks only that each read is the old or the new word. Its check of commit busy after a late `cfg_rst_n` reaches the window of a report from before the reset only because the register port numbers its copies modulo 8 and a repeated one-PRB slot repeats its weight latency; a change to either moves the stimulus out of the window while the check stays valid. A held word that changes while it is taken is seen only by the crossing's assertions in the RTL, not at the ports, and the `cfg_rst_n` pulses of `test=cfg_reset` after commits cannot reach the settings crossing's window through the port timing, so they guard against a regression only.
 
