@@ -113,7 +113,7 @@ What followed
 
 - The pending rows of the partition's slack, routing, drc, lvs and record were removed; its size row carries this
   run's count.
-- A second whole run with those changes (64 minutes, beside the top's detailed route) passed record, slack, routing,
+- A second whole run with those changes (74 minutes, beside the top's detailed route) passed record, slack, routing,
   drc, lvs and 20 more checks, kept size open, and failed the rtl check, which the first run had passed on the same
   netlist: 200 of 21,485 registers' next states differ from the RTL (u_engine.loaded_entry[39] and the start_im
   registers of the weight engine's unit 0 first). Not traced yet; signoff/pending lists it.

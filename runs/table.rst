@@ -196,6 +196,16 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - 0 router violations (1 h 22 min, 8 threads); 13,642 after the first iteration
      - 27,118 at synthesis, 36,737 after routing, partitions aside
      - not recorded
+   * - top route-7
+     - ceq_top
+     - current RTL against part-route-13's views, through detailed route and the change's measure; the change's incremental route stopped on DRT-1231 (runs/top-route-7.rst)
+     - +111.0 after placement; 0.0 at global route; +24.3 routed and extracted
+     - 0.0
+     - +10.0 at global route; -4.4 routed and extracted (11 endpoints)
+     - 0 at global route
+     - 0 router violations (1 h 18 min, 8 threads); 13,038 after the first iteration
+     - 32,711 placed, 38,628 at global route, partitions aside
+     - not recorded
    * - part-route-6
      - ceq_part
      - global route, from a clean checkout (make signoff), with the array mapping and virtual timing-driven placement
