@@ -52,9 +52,10 @@ $(TOP_HOME)/route.stamp: FORCE | $(TOP_HOME)/cts.stamp
 # The engineering change on the routed top, a stage of the build as for the partition (flow/eco.tcl). Top route-6
 # ended with hold misses of up to 9.8 ps at sign-off's fast corner between the reorder buffer's gated branches,
 # which global route's estimate had left 10 ps or more inside their hold; the change repairs them on the extracted
-# parasitics and routes only the nets that it touches.
+# parasitics and routes every signal net again (ECO_REROUTE=all), since the incremental route of only the touched
+# nets stopped on DRT-1231 (a scan-enable pin without access point on an unchanged flop) in top route-7.
 TOP_ECO_ARGS = ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_route ECO_STEM=5_4_eco ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 \
-	ECO_CLOCK_SLEW=50 ECO_MAX_FANOUT=80 ECO_SUMMARY_TCL=$(CURDIR)/flow/ceq_top/summary.tcl
+	ECO_CLOCK_SLEW=50 ECO_MAX_FANOUT=80 ECO_REROUTE=all ECO_SUMMARY_TCL=$(CURDIR)/flow/ceq_top/summary.tcl
 
 $(TOP_HOME)/eco.stamp: FORCE | $(TOP_HOME)/route.stamp
 	@echo "$(TOP_ECO_ARGS)" | flow/stamp.sh $@ $(TOP_HOME)/route.stamp flow/eco.tcl flow/hold_mend.tcl flow/clock_repeat.tcl \
@@ -131,13 +132,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_HOME)/cts.stamp $(TOP_VIEWS)/clocked/ceq_part_sl
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_HOME)/route.stamp | $(TOP_RESULTS)/4_cts.odb
 	$(ORFS_TOP_CLOCKED) do-5_1_grt do-5_2_route do-5_3_fillcell
 
-# the change writes 5_route.odb and 5_route.sdc, which finishing reads; see the partition's for the fallback
+# the change writes 5_route.odb and 5_route.sdc, which finishing reads
 $(TOP_RESULTS)/5_route.odb: $(TOP_HOME)/eco.stamp | $(TOP_RESULTS)/5_3_fillcell.odb
 	$(ORFS_TOP_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_measure ECO_PHASE=measure \
 		$(TOP_ECO_ARGS)
-	$(ORFS_TOP_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PHASE=change $(TOP_ECO_ARGS) || \
-		$(ORFS_TOP_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_all ECO_PHASE=change \
-			ECO_REROUTE=all $(TOP_ECO_ARGS)
+	$(ORFS_TOP_CLOCKED) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PHASE=change $(TOP_ECO_ARGS)
 	test -s $@ && test -s $(TOP_RESULTS)/5_route.sdc
 
 $(TOP_RESULTS)/5_5_swap.odb: $(TOP_HOME)/swap.stamp | $(TOP_RESULTS)/5_3_fillcell.odb
