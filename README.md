@@ -60,7 +60,7 @@ The test command is `make ci`. It runs the model's quality test, the project's o
 | `make quality` | the receiver quality test of the bit-accurate model against the ideal MMSE-IRC and the measured error of its equalized output, over 96 conditions of channel, layers, interferer and SNR (about one minute), and the covariance scaling test |
 | `make synth-part`, `make place-part` | the partition through synthesis and placement, in build/ceq_part |
 | `make cts-part`, `make route-part`, `make finish-part`, `make views-part` | the partition's clock tree, routing, GDS and its views for the top |
-| `make eco-part`, `make swap-part`, `make eco-top`, `make swap-top` | changes on a routed database: repair, then a second route of every net at the partition, and at the top of the nets that the repair touched, or of every net should that stop with an error (flow/eco.tcl; a stage of both levels' builds), and threshold-voltage swaps (flow/vt_swap.tcl, apart from the build), whose GDS left nets open in part-route-5 |
+| `make eco-part`, `make swap-part`, `make eco-top`, `make swap-top` | changes on a routed database: repair, then a second route of every signal net (flow/eco.tcl; a stage of both levels' builds), and threshold-voltage swaps (flow/vt_swap.tcl, apart from the build), whose GDS left nets open in part-route-5 |
 | `make synth-top`, `make place-top`, `make cts-top`, `make route-top`, `make final-top` | the top level, in build/ceq_top |
 | `make own-checks` | the project's own checks: scan flush, four-state run, full slot, flat timing, floorplan targets |
 | `make check-bad-inputs` | each own check on its bad input from tests/cases, passing only when the expected figures fail |
