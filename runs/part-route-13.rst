@@ -120,3 +120,10 @@ What followed
 - The top's flow started from the partition's views of this run. Its clock tree stage stopped at its clock report:
   the tree builder had cloned clock gates of the reorder buffer and left three clones without a clock
   (runs/top-route-7.rst).
+- The partition's whole run inside ``make signoff NUM_CORES=8`` at commit 8fffc65 (beside the top's engineering
+  change) passed the rtl check, 7 of 8 items in 1,854 s, and an rtl-only run (``signoff run signoff/ceq_part.toml
+  --only rtl``) passed it in 603 s; both failed only the pending row, which had nothing left under it and was
+  removed. Both passing runs proved 21,492 of 21,501 registers' next states and left 9 to the random runs
+  (u_engine.gain[0..7], u_engine.loading[38]). The failing run had matched 16 registers fewer (21,485), with a note
+  that 13 registers of the RTL had no partner (u_engine.half_shift[3:0], u_engine.normalize_offset[1] and 8 more),
+  and took 4,277 s. Why the same netlist matched differently in one of four runs was not traced.
