@@ -127,3 +127,5 @@ What followed
   (u_engine.gain[0..7], u_engine.loading[38]). The failing run had matched 16 registers fewer (21,485), with a note
   that 13 registers of the RTL had no partner (u_engine.half_shift[3:0], u_engine.normalize_offset[1] and 8 more),
   and took 4,277 s. Why the same netlist matched differently in one of four runs was not traced.
+- A whole run at commit 6607d2e, with that row removed, ended ``SIGNOFF OPEN ceq_part (not signed off): 26 passed;
+  open: size`` after 53 minutes, beside the top's engineering change. Its rtl check passed as well.
