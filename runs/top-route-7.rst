@@ -79,6 +79,32 @@ The recipe then started the change again with every net routed anew (5_4_eco_all
 minutes to land inside the session. Finishing, the top's views, its sign-off and flat timing have not run on this
 layout; the build folder keeps every stage up to the detailed route.
 
+Engineering change with every net routed again
+----------------------------------------------
+
+``make signoff NUM_CORES=8`` in the clean clone at commit 8fffc65 ran on from the routed top, with the change now
+routing every signal net again (flow/ceq_top/top.mk). The measuring session read as above (its clock pin count
+at 50 ps: 21 over). The changing session made 11 tree drivers larger (BUFx16f) for clock pins over 50 ps (no
+repeater; the cfg_clk port's net was left as it was, since its driver is not a BUFx12), inserted 20 buffers on 2
+nets over the fanout limit and 29 hold buffers, and found no setup miss; flow/hold_mend.tcl left no endpoint
+under the 5 ps margin. 93 cells were added, moved, resized or removed; every signal net (39,033) lost its wires.
+The detailed route ended with no violation in 1 h 33 min 20 s on 8 threads (13,030 after the first iteration,
+1,707 after the second, 1,111 after the third), peak 13.7 GB, beside the partition's sign-off runs. Its summary
+on the extracted result (5_4_eco_summary.rpt):
+
+.. code-block:: text
+
+   worst setup slack 20.8 ps
+   worst hold slack 1.1 ps
+   failing setup endpoints 0
+   failing hold endpoints 0
+   clock pins 13291, worst slew 100.5 ps, 9 over 55 ps
+   standard cells without taps and fill 38677
+
+OpenSTA in the flow reads no parasitics for the nets of the tree builder's clones: their names carry a slash
+(``clonenet_1_u_rob/g_bank[2].hold_clk[0]``, ``clone_1_u_rob/g_bank[2].g_hold[2].u_gate/u_icg``), which the SPEF
+reader takes as a hierarchy divider (STA-1650, net not found), in the change's sessions and in the final report.
+
 What followed
 -------------
 
