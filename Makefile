@@ -104,7 +104,7 @@ signoff-top-run:
 
 own-checks-layout:
 	mkdir -p $(SIGNOFF_RC)
-	$(MAKE) check-xprop check-fullslot check-floorplan-part check-floorplan-top check-scan-part check-scan-top \
+	$(MAKE) -k check-xprop check-fullslot check-floorplan-part check-floorplan-top check-scan-part check-scan-top \
 		check-clock-pins CHECK_STAGE=6_final; echo $$? > $(SIGNOFF_RC)/own_checks
 
 signoff:
