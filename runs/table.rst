@@ -198,13 +198,13 @@ Each row is one run of a level's flow. WNS, TNS and hold are at the slow corner 
      - not recorded
    * - top route-7
      - ceq_top
-     - current RTL against part-route-13's views, through detailed route and the change's measure; the change's incremental route stopped on DRT-1231 (runs/top-route-7.rst)
-     - +111.0 after placement; 0.0 at global route; +24.3 routed and extracted
+     - current RTL against part-route-13's views: detailed route, engineering change routing every net again (its incremental route had stopped on DRT-1231), finishing and the whole sign-off run (runs/top-route-7.rst)
+     - +111.0 after placement; 0.0 at global route; +24.3 routed and extracted; +36.1 at SS in sign-off's slack check
      - 0.0
-     - +10.0 at global route; -4.4 routed and extracted (11 endpoints)
+     - +10.0 at global route; -4.4 routed and extracted (11 endpoints); +1.5 at FF in sign-off's slack check
      - 0 at global route
-     - 0 router violations (1 h 18 min, 8 threads); 13,038 after the first iteration
-     - 32,711 placed, 38,628 at global route, partitions aside
+     - 0 router violations (1 h 18 min, 8 threads); 0 after the change's route (1 h 33 min, 8 threads); lvs passed in sign-off
+     - 32,711 placed, 38,628 at global route, 38,677 after the change, partitions aside
      - not recorded
    * - part-route-6
      - ceq_part

@@ -105,9 +105,49 @@ OpenSTA in the flow reads no parasitics for the nets of the tree builder's clone
 (``clonenet_1_u_rob/g_bank[2].hold_clk[0]``, ``clone_1_u_rob/g_bank[2].g_hold[2].u_gate/u_icg``), which the SPEF
 reader takes as a hierarchy divider (STA-1650, net not found), in the change's sessions and in the final report.
 
+Finishing and sign-off
+----------------------
+
+Finishing (fill, final report, GDS merge) took about 6 minutes. The layout after the change
+(runs/images/ceq_top_route7.png, the final report's picture):
+
+.. image:: images/ceq_top_route7.png
+
+The top's whole ``signoff run`` in the same ``make signoff`` (build/signoff/ceq_top) read, in the checks that had
+ended when this record was written:
+
+.. code-block:: text
+
+   PASS  placement, size, structure, grid, crossings, design, parasitics, electrical, corners, macros,
+         constrained, exceptions, sdc, equiv, bench, coverage, rtl, power, gatesim, routing, lvs, ir
+   FAIL  slack   45 of 46 items: nothing fails under the pending row ceq_top:slack: remove the row
+   FAIL  clocks  16 of 17 items: nothing fails under the pending row ceq_top:clocks: remove the row
+   OPEN  mutants 25 of 30 caught over all modules (83.3%), on its pending row
+
+Sign-off's timing (timing/func, worst per corner, ns):
+
+.. code-block:: text
+
+   corner  setup     hold
+   SS      0.036116  0.018867
+   TT      0.239836  0.013944
+   FF      0.303006  0.001519
+
+The shift mode's worst hold is the same per corner. Static IR drop: 1.22% on VDD (8.56 mV), 1.20% on VSS, with
+ideal supplies over the 96 pin shapes of each rail on M9 (0.78% on top route-6). The two pending rows were removed
+(commit 253df7a) and a second whole run with the same layout started in build/signoff/ceq_top-2.
+
+The project's own checks after layout: the four-state run and the full slot passed; the partition's floorplan check
+failed on its utilization (58.4% against 52%, a pending row) and, since the sub-make then stopped, the top's
+floorplan, scan and clock pin checks did not run there (the Makefile now runs them with -k). Run by hand afterwards
+(``make -k check-floorplan-top check-scan-top check-clock-pins CHECK_STAGE=6_final``), the top's floorplan check
+passed (SLVT 8.5%, 3,298 of 38,677 cells; outline 695.520 x 347.760 um; widest partition channel 11.726 um, under
+12) and its scan trace found 8,836 of 8,836 scan flops in 8 chains with none broken or inverted.
+
 What followed
 -------------
 
-- The next build runs on from the routed top (5_3_fillcell.odb): the change, now routing every net again after the
-  incremental route's error, finishing, and the whole sign-off run of the top.
-- The 10 clock pins over 55 ps and the 154 ps spread of the top registers' clock arrivals were not traced.
+- The second whole sign-off run, the top's drc and levels checks, its clock pin check and flat timing across the
+  levels had not ended when this record was written.
+- The 154 ps spread of the top registers' clock arrivals after the tree, and the clone nets that the flow's OpenSTA
+  reads without parasitics, were not traced further.

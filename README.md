@@ -9,7 +9,7 @@ The design is not signed off. The RTL and the testbench are complete and pass at
 
 The partition, routed in part-route-13 (runs/part-route-13.rst) from a clean checkout, ends its whole `signoff run` SIGNOFF OPEN: every check passes except its size, 125,241 cells in sign-off's count against the bar of 52,050, which signoff/pending keeps open. Setup (+12.2 ps at SS), hold (+6.6 ps at FF), routing, drc, lvs, rtl, equivalence with the synthesized netlist, static IR (0.53%), crossings, power, coverage, the bench, the recorded figures and the mutation score (28 of 30) passed in that run, the fourth whole run on this layout. One earlier whole run on the same netlist failed the rtl check, having matched 16 registers fewer and finding 200 registers' next states different from the RTL; three other runs of the check passed, and why the one run differed was not traced. Its utilization after routing, 58.4% against the specification's 52%, is open in signoff/pending too.
 
-The top has not been signed off with the register port's status change (doc/plan.rst, RTL freeze). Its last whole `signoff run` is of top route-6 (runs/signoff-route-6.rst), on the RTL before that change and against part-route-5's views: SIGNOFF OPEN with 26 checks passed, failing hold by 9.8 ps in the reorder buffer, 0.9 ps of removal at the core reset synchronizer in shift, 4 clock pins over the clock slew limit by up to 1.4 ps, and the levels check, which waits on the partition. Flat timing across the levels on part-route-5 and top route-6 reads 70 ps of clock skew on its worst boundary path, against 50 ps. Top route-7 (runs/top-route-7.rst) lays out the current RTL against part-route-13's views, with the reorder buffer's hold repaired at global route with 15 ps more uncertainty, leaf clock buffers moved to their registers, and an engineering change on the routed top for what hold repair leaves; it is routed with no violation, and extracted it reads +24.3 ps of setup and -4.4 ps of hold on 11 endpoints, with 10 clock pins over 55 ps; its engineering change's incremental route stopped on a pin without access point (DRT-1231) and its full reroute has not run, so finishing and the top's sign-off have not run on it. The tree builder of this build machine's OpenROAD clones clock gates and left three clones without a clock, which flow/ceq_top/clone_mend.tcl now connects. signoff/pending lists what is still open, each with its latest figure.
+The top with the register port's status change (doc/plan.rst, RTL freeze) is laid out in top route-7 (runs/top-route-7.rst) against part-route-13's views, and its engineering change on the routed top, which repairs hold and clock slew on the extracted parasitics and routes every signal net again, ended with no routing violation. Its whole `signoff run` inside `make signoff NUM_CORES=8` at commit 8fffc65 passed slack (setup +36.1 ps at SS; hold +18.9 ps at SS, +13.9 ps at TT and +1.5 ps at FF, in both modes), clocks, placement, size, structure, grid, crossings, parasitics, electrical, corners, macros, constrained, exceptions, sdc, equivalence, the bench, coverage, rtl, power, gatesim, routing, lvs and ir; it failed on the slack and clocks rows of signoff/pending, which had nothing left under them and were removed, and the mutation score stays open at 25 of 30. Its drc and levels checks and flat timing across the levels had not ended when this landing was written, and a second whole run with the two rows removed was running; runs/top-route-7.rst records how they ended where they did. The levels check waits on the partition, whose sign-off ends OPEN on its size. The tree builder of this build machine's OpenROAD clones clock gates and left three clones without a clock, which flow/ceq_top/clone_mend.tcl connects. signoff/pending lists what is still open, each with its latest figure.
 
 `make signoff` has not yet run end to end from a clean checkout in one session. On the current build machine the partition takes 3 h 13 min from synthesis to the end of its detailed route (part-route-12) and 3 h 05 min more for the engineering change, which routes every net again, finishing and its views (part-route-13); the top's flow and both levels' sign-off runs follow. A clean build is therefore carried across sessions in a build folder that outlives them (each stage is redone only when its inputs change in content). The partition's detailed route peaks at 47 to 49 GB on 8 or 14 threads, so the machine needs swap beside its 48 GB (24 GB, added by hand). The partition is more than five times its planned size, which is why one detailed route fills the build machine.
 
@@ -32,14 +32,14 @@ Targets
 | partition cells | about 26,000 (sign-off bar 52,050) | 136,034 at synthesis of the current RTL and 125,241 in sign-off's count, buffers and ties aside (a miss, signoff/pending); 142,798 at synthesis of the frozen RTL before the one-hot operand selects (trial-3) | `signoff run` on part-route-13, trial-3 |
 | top cells | about 14,000 (sign-off bar 28,050) | 27,118 at synthesis, partitions aside; 25,248 in sign-off's count | top route-6 |
 | core_clk at SS, partition | placed WNS no worse than -62 ps; no negative slack after routing | +82.8 ps after detailed placement (trial-3); routed: -71.2 ps setup (42 endpoints) and hold met at every corner in sign-off's slack check (part-route-7); after the engineering change's second route -45.3 ps (60 endpoints), hold +8.4 ps, in sign-off's slack check (part-route-8); routed and extracted with the one-hot selects -6.0 ps on 1 endpoint and hold +4.7 ps before the engineering change (part-route-12); after the change's route of every net +12.2 ps setup at SS and +6.6 ps hold at FF in sign-off's slack check (part-route-13) | trial-3, part-route-7, part-route-8, part-route-12, part-route-13 |
-| core_clk at SS, top | placed WNS no worse than -62 ps | +119.3 ps after placement; after routing no setup miss (+13.9 ps in the final report) and hold -9.8 ps at FF on 134 endpoints of the reorder buffer in sign-off's slack check | top route-6 |
-| SLVT share | at most 25% of cells | 15.4% (partition, part-route-7), 8.7% (top, route-6) after routing | `make check-floorplan-part`, `make check-floorplan-top` with CHECK_STAGE=6_final |
+| core_clk at SS, top | placed WNS no worse than -62 ps | +119.3 ps after placement; after routing no setup miss (+13.9 ps in the final report) and hold -9.8 ps at FF on 134 endpoints of the reorder buffer in sign-off's slack check (top route-6); with the status change +111.0 ps after placement, and after the engineering change +36.1 ps setup at SS and +1.5 ps hold at FF (+18.9 at SS, +13.9 at TT) in sign-off's slack check (top route-7) | top route-6, top route-7 |
+| SLVT share | at most 25% of cells | 15.1% (partition, part-route-13), 8.5% (top, route-7) after routing | `make check-floorplan-part`, `make check-floorplan-top` with CHECK_STAGE=6_final on part-route-13 and top route-7 |
 | partition utilization | 52% within 2 points | 53.7% after detailed placement (part-route-6), 57.9% after routing (a miss, part-route-7); 58.4% after routing in sign-off's figures (part-route-13) | `make check-floorplan-part CHECK_STAGE=6_final` on part-route-7, `signoff run` on part-route-13 |
 | outline | 2:1, long edge south | 695.5 x 347.8 um, channels 10.9 um | `make check-floorplan-top CHECK_STAGE=6_final` on top route-6 |
 | scan chains | every chain flushes | every chain flushes on the final netlists: the partition's 8 chains of 21,265 flops, and the top's 8 chains of 93,889 flops through the top's segment and u_part0 to u_part3 (12 minutes, the partition verilated once for its four instances) | `make check-scan-top CHECK_STAGE=6_final` on part-route-5 and top route-6 |
 | coverage | 90% of lines and of branches | 99.5% of lines, 99.0% of branches | `signoff run` (coverage) at the top, on this landing's RTL |
 | skew at the partition pins | at most 50 ps against the top's boundary registers | partition pins within 21 ps (SS) and 18 ps (FF) of each other, each within 12 ps of the top registers' mean less the partition's insertion delay; this check times the top with estimated parasitics | `make check-clock-pins` on top route-6 |
-| static IR drop | at most 1.0% in the partition, 2.0% at the top | 0.53% (partition), 0.78% (top) | `signoff run` (ir) on part-route-13 and top route-6 |
+| static IR drop | at most 1.0% in the partition, 2.0% at the top | 0.53% (partition), 1.22% (top; 0.78% on top route-6) | `signoff run` (ir) on part-route-13 and top route-7 |
 | boundary skew in flat timing | at most 50 ps between top and partition registers on boundary paths | 70 ps at SS and 54 ps at FF (a miss, signoff/pending); every loaded driver annotated, no endpoint unconstrained | `make check-flat-timing` on part-route-5 and top route-6 |
 | mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 19 of 20; top 25 of 30 (a miss, its five survivors change no output, see signoff/pending) and 17 of 20 | `signoff run` on part-route-13 (partition), and at the top on the current RTL |
 
