@@ -17,7 +17,7 @@ ceq_part,wire_length_um,990999
 ceq_top,bench_cycles_per_subcarrier,8.21
 ceq_top,bench_weight_cycles_per_prb,430
 ceq_top,bench_weight_latency_cycles,26574
-ceq_top,cell_area_um2,6194.49
+ceq_top,cell_area_um2,6380.65
 ceq_top,core_area_um2,239625
 ceq_top,die_area_um2,241874
 ceq_top,excepted_endpoints,558
@@ -27,6 +27,6 @@ ceq_top,max_delays_ns,11.25
 ceq_top,period_ns,1.25
 ceq_top,power_mw,244.766
 ceq_top,setup_slack_ns,0.028776
-ceq_top,synth_cells,27110
+ceq_top,synth_cells,26931
 ceq_top,timed_endpoints,39500
 ceq_top,wire_length_um,468192
