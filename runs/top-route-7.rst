@@ -147,7 +147,15 @@ passed (SLVT 8.5%, 3,298 of 38,677 cells; outline 695.520 x 347.760 um; widest p
 What followed
 -------------
 
-- The second whole sign-off run, the top's drc and levels checks, its clock pin check and flat timing across the
-  levels had not ended when this record was written.
+- The first whole run ended ``SIGNOFF FAIL ceq_top (not signed off): 24 passed; failed: slack, clocks, record;
+  open: mutants, levels``: drc passed after 4,654 s (the deck on 490 of 2,450 windows), levels read the partition's
+  OPEN, and record failed on the cell area only (6,380.6 um2 against 6,194.5 recorded from top route-6), renewed
+  with ``signoff run signoff/ceq_top.toml --only size,placement --record``.
+- ``make check-clock-pins CHECK_STAGE=6_final``: the partition pins lie within 47 ps (SS) and 37 ps (FF) of each
+  other, each partition within 33 ps of the top registers' mean less its insertion delay, under the 50 ps allowed.
+- Flat timing (``make check-flat-timing``, the last step of ``make signoff``) at SS in functional mode: setup
+  +12 ps, hold +19 ps, no driver without parasitics, no endpoint unconstrained, boundary skew 81 ps against 50
+  (FAIL). Its FF corner and shift mode, and the second whole sign-off run, had not ended at this landing and were
+  stopped with the session.
 - The 154 ps spread of the top registers' clock arrivals after the tree, and the clone nets that the flow's OpenSTA
   reads without parasitics, were not traced further.
