@@ -155,7 +155,9 @@ What followed
   other, each partition within 33 ps of the top registers' mean less its insertion delay, under the 50 ps allowed.
 - Flat timing (``make check-flat-timing``, the last step of ``make signoff``) at SS in functional mode: setup
   +12 ps, hold +19 ps, no driver without parasitics, no endpoint unconstrained, boundary skew 81 ps against 50
-  (FAIL). Its FF corner and shift mode, and the second whole sign-off run, had not ended at this landing and were
-  stopped with the session.
+  (FAIL); in shift mode hold +19 ps and the same 81 ps of skew. Its FF corner had not ended at this landing and
+  was stopped with the session.
+- The second whole run (build/signoff/ceq_top-2, started before the record's renewal) ended ``SIGNOFF FAIL ceq_top
+  (not signed off): 26 passed; failed: record; open: mutants, levels``, with record failing on the same cell area.
 - The 154 ps spread of the top registers' clock arrivals after the tree, and the clone nets that the flow's OpenSTA
   reads without parasitics, were not traced further.

@@ -9,7 +9,7 @@ The design is not signed off. The RTL and the testbench are complete and pass at
 
 The partition, routed in part-route-13 (runs/part-route-13.rst) from a clean checkout, ends its whole `signoff run` SIGNOFF OPEN: every check passes except its size, 125,241 cells in sign-off's count against the bar of 52,050, which signoff/pending keeps open. Setup (+12.2 ps at SS), hold (+6.6 ps at FF), routing, drc, lvs, rtl, equivalence with the synthesized netlist, static IR (0.53%), crossings, power, coverage, the bench, the recorded figures and the mutation score (28 of 30) passed in that run, the fourth whole run on this layout. One earlier whole run on the same netlist failed the rtl check, having matched 16 registers fewer and finding 200 registers' next states different from the RTL; three other runs of the check passed, and why the one run differed was not traced. Its utilization after routing, 58.4% against the specification's 52%, is open in signoff/pending too.
 
-The top with the register port's status change (doc/plan.rst, RTL freeze) is laid out in top route-7 (runs/top-route-7.rst) against part-route-13's views, and its engineering change on the routed top, which repairs hold and clock slew on the extracted parasitics and routes every signal net again, ended with no routing violation. Its whole `signoff run` inside `make signoff NUM_CORES=8` at commit 8fffc65 passed slack (setup +36.1 ps at SS; hold +18.9 ps at SS, +13.9 ps at TT and +1.5 ps at FF, in both modes), clocks, placement, size, structure, grid, crossings, parasitics, electrical, corners, macros, constrained, exceptions, sdc, equivalence, the bench, coverage, rtl, power, gatesim, routing, lvs and ir; it failed on the slack and clocks rows of signoff/pending, which had nothing left under them and were removed, and the mutation score stays open at 25 of 30. Its drc check passed, levels stayed open (it waits on the partition) and record failed on the top's cell area (6,380.6 um2 against 6,194.5 recorded from top route-6), which runs/signoff.csv now records. A second whole run with the two rows removed and flat timing's FF corner and shift mode had not ended at this landing. Flat timing across the levels at SS in functional mode reads +12 ps of setup and +19 ps of hold but 81 ps of boundary skew against 50 ps (signoff/pending). The levels check waits on the partition, whose sign-off ends OPEN on its size. The tree builder of this build machine's OpenROAD clones clock gates and left three clones without a clock, which flow/ceq_top/clone_mend.tcl connects. signoff/pending lists what is still open, each with its latest figure.
+The top with the register port's status change (doc/plan.rst, RTL freeze) is laid out in top route-7 (runs/top-route-7.rst) against part-route-13's views, and its engineering change on the routed top, which repairs hold and clock slew on the extracted parasitics and routes every signal net again, ended with no routing violation. Its whole `signoff run` inside `make signoff NUM_CORES=8` at commit 8fffc65 passed slack (setup +36.1 ps at SS; hold +18.9 ps at SS, +13.9 ps at TT and +1.5 ps at FF, in both modes), clocks, placement, size, structure, grid, crossings, parasitics, electrical, corners, macros, constrained, exceptions, sdc, equivalence, the bench, coverage, rtl, power, gatesim, routing, lvs and ir; it failed on the slack and clocks rows of signoff/pending, which had nothing left under them and were removed, and the mutation score stays open at 25 of 30. Its drc check passed, levels stayed open (it waits on the partition) and record failed on the top's cell area (6,380.6 um2 against 6,194.5 recorded from top route-6), which runs/signoff.csv now records. A second whole run with the two rows removed, started before that renewal, ended SIGNOFF FAIL with 26 checks passed, record failed on the same figure, and mutants and levels open. Flat timing across the levels at SS reads +12 ps of setup and +19 ps of hold in functional mode, but 81 ps of boundary skew against 50 ps in both modes (signoff/pending); its FF corner had not ended at this landing. The levels check waits on the partition, whose sign-off ends OPEN on its size. The tree builder of this build machine's OpenROAD clones clock gates and left three clones without a clock, which flow/ceq_top/clone_mend.tcl connects. signoff/pending lists what is still open, each with its latest figure.
 
 `make signoff` has not yet run end to end from a clean checkout in one session. On the current build machine the partition takes 3 h 13 min from synthesis to the end of its detailed route (part-route-12) and 3 h 05 min more for the engineering change, which routes every net again, finishing and its views (part-route-13); the top's flow and both levels' sign-off runs follow. A clean build is therefore carried across sessions in a build folder that outlives them (each stage is redone only when its inputs change in content). The partition's detailed route peaks at 47 to 49 GB on 8 or 14 threads, so the machine needs swap beside its 48 GB (24 GB, added by hand). The partition is more than five times its planned size, which is why one detailed route fills the build machine.
 
@@ -40,7 +40,7 @@ Targets
 | coverage | 90% of lines and of branches | 99.5% of lines, 99.0% of branches | `signoff run` (coverage) at the top, on this landing's RTL |
 | skew at the partition pins | at most 50 ps against the top's boundary registers | partition pins within 47 ps (SS) and 37 ps (FF) of each other, each within 33 ps of the top registers' mean less the partition's insertion delay (21, 18 and 12 ps on top route-6); this check times the top with estimated parasitics | `make check-clock-pins CHECK_STAGE=6_final` on top route-7 |
 | static IR drop | at most 1.0% in the partition, 2.0% at the top | 0.53% (partition), 1.22% (top; 0.78% on top route-6) | `signoff run` (ir) on part-route-13 and top route-7 |
-| boundary skew in flat timing | at most 50 ps between top and partition registers on boundary paths | 81 ps at SS in functional mode (a miss, signoff/pending), with setup +12 ps and hold +19 ps there; every loaded driver annotated, no endpoint unconstrained; 70 ps at SS and 54 ps at FF on part-route-5 and top route-6 | `make check-flat-timing` on part-route-13 and top route-7 (SS, functional mode; the rest had not ended at this landing) |
+| boundary skew in flat timing | at most 50 ps between top and partition registers on boundary paths | 81 ps at SS in functional mode (a miss, signoff/pending), with setup +12 ps and hold +19 ps there; every loaded driver annotated, no endpoint unconstrained; 70 ps at SS and 54 ps at FF on part-route-5 and top route-6 | `make check-flat-timing` on part-route-13 and top route-7 (SS, both modes; FF had not ended at this landing) |
 | mutants | 26 of 30, and 14 of 20 in control | partition 28 of 30 and 19 of 20; top 25 of 30 (a miss, its five survivors change no output, see signoff/pending) and 17 of 20 | `signoff run` on part-route-13 (partition), and at the top on the current RTL |
 
 Known weaknesses of the bench: `test=short_slots` accepts the performance figures of any later slot once the next slot's DMRS has arrived, so the order of the reports is checked only through the latency bounds; its three-slot case rests on a tuned 900-cycle ingress hold, which nothing at the pins confirms; no run starts a slot while three slots still wait for weights (the outcome that doc/interface.rst gives for it, the oldest slot's figures dropped, is not exercised); and one-layer PRBs reach partitions 1 to 3 only in that run's fifth slot. No run makes the weight engine wait on the lanes before it writes a new slot's weights (doc/plan.rst), since a new slot's DMRS always queues behind the old slot's data, so that interlock is never exercised. The ports cannot show in which cycle the core's status report arrives, so `test=registers` reads `STATUS` at four whole cycles around the slot start and checks only that each read is the old or the new word. Its check of commit busy after a late `cfg_rst_n` reaches the window of a report from before the reset only because the register port numbers its copies modulo 8 and a repeated one-PRB slot repeats its weight latency; a change to either moves the stimulus out of the window while the check stays valid. A held word that changes while it is taken is seen only by the crossing's assertions in the RTL, not at the ports, and the `cfg_rst_n` pulses of `test=cfg_reset` after commits cannot reach the settings crossing's window through the port timing, so they guard against a regression only.
